@@ -1,0 +1,134 @@
+// Fetch-order tracker
+
+module rsu_fetch_tracker
+  import rsu_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n_sync,
+
+  // Issue port
+  input  logic                 issue_valid,
+  output logic                 issue_ready,
+  input  logic [SLOT_W-1:0]    issue_slot,
+  output logic                 epoch_valid,
+  output logic [EPOCH_W-1:0]   epoch,
+
+  // Return port
+  input  logic                 ret_valid,
+  output logic                 ret_ready,
+  input  logic [SLOT_W-1:0]    ret_slot,
+  input  logic [EPOCH_W-1:0]   ret_epoch,
+  output logic                 verdict_valid,
+  output logic                 verdict_accept,
+
+  // Save and restore updates
+  input  logic                 cmd_upd_valid,
+  input  logic [SLOT_W-1:0]    cmd_upd_slot,
+  output logic                 drop_pulse
+);
+
+  localparam logic [SLOTS-1:0] SLOT_ZERO = {{(SLOTS-1){1'b0}}, 1'b1};
+
+  logic                 issue_valid_q;
+  logic [SLOTS-1:0]     issue_hot_q;
+  logic                 ret_valid_q;
+  logic [SLOTS-1:0]     ret_hot_q;
+  logic [EPOCH_W-1:0]   ret_epoch_q;
+
+  logic [SLOTS-1:0]     pending;
+  logic [SLOTS-1:0]     epoch_low;
+  logic [SLOTS-1:0]     epoch_high;
+
+  logic [SLOTS-1:0]     command_hot;
+  logic [SLOTS-1:0]     issue_set;
+  logic [SLOTS-1:0]     return_clear;
+  logic [SLOTS-1:0]     pending_next;
+  logic [SLOTS-1:0]     epoch_low_next;
+  logic [SLOTS-1:0]     epoch_high_next;
+  logic                 table_update;
+
+  logic                 return_pending;
+  logic [EPOCH_W-1:0]   return_epoch_held;
+  logic                 accept;
+  logic [EPOCH_W-1:0]   issue_epoch;
+
+  // Both ports take a transfer every cycle, so each ready is the reset synchronizer's flop alone.
+  assign issue_ready = rst_n_sync;
+  assign ret_ready = rst_n_sync;
+
+  // Register the ports with the slot predecoded to one-hot
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      issue_valid_q <= 1'b0;
+      ret_valid_q <= 1'b0;
+    end else begin
+      issue_valid_q <= issue_valid;
+      ret_valid_q <= ret_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      issue_hot_q <= SLOT_ZERO << issue_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ret_valid) begin
+      ret_hot_q <= SLOT_ZERO << ret_slot;
+      ret_epoch_q <= ret_epoch;
+    end
+  end
+
+  // Select the returning slot's entry
+  assign return_pending = |(ret_hot_q & pending);
+  assign return_epoch_held[0] = |(ret_hot_q & epoch_low);
+  assign return_epoch_held[1] = |(ret_hot_q & epoch_high);
+  assign accept = return_pending & (return_epoch_held == ret_epoch_q);
+
+  // Order one update: return, then save or restore, then issue
+  assign command_hot = cmd_upd_valid ? (SLOT_ZERO << cmd_upd_slot) : '0;
+  assign return_clear = (ret_valid_q & accept) ? ret_hot_q : '0;
+  assign issue_set = issue_valid_q ? issue_hot_q : '0;
+  assign epoch_low_next = epoch_low ^ command_hot;
+  assign epoch_high_next = epoch_high ^ (command_hot & epoch_low);
+  assign pending_next = issue_set | (pending & ~command_hot & ~return_clear);
+  assign table_update = issue_valid_q | ret_valid_q | cmd_upd_valid;
+
+  // Update the slot table
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      pending <= '0;
+      epoch_low <= '0;
+      epoch_high <= '0;
+    end else if (table_update) begin
+      pending <= pending_next;
+      epoch_low <= epoch_low_next;
+      epoch_high <= epoch_high_next;
+    end
+  end
+
+  // Give an issue the epoch after this update's save or restore
+  assign issue_epoch[0] = |(issue_hot_q & epoch_low_next);
+  assign issue_epoch[1] = |(issue_hot_q & epoch_high_next);
+
+  // Register the epoch and the verdict
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      epoch_valid <= 1'b0;
+      epoch <= '0;
+      verdict_valid <= 1'b0;
+      verdict_accept <= 1'b0;
+      drop_pulse <= 1'b0;
+    end else begin
+      epoch_valid <= issue_valid_q;
+      if (issue_valid_q) begin
+        epoch <= issue_epoch;
+      end
+      verdict_valid <= ret_valid_q;
+      verdict_accept <= ret_valid_q & accept;
+      drop_pulse <= ret_valid_q & ~accept;
+    end
+  end
+
+endmodule
