@@ -23,9 +23,9 @@ Every output is driven by a flip-flop. The exception is each ready output, which
 the AND of a flip-flop and the output of its domain's reset synchronizer, so that it
 falls as soon as the domain's reset is asserted.
 
-Cycle numbers count edges. A request accepted at edge E0 is in its port register in
-cycle 1, the cycle after E0. A response "in cycle k" is shown after edge Ek and is
-taken at edge Ek+1.
+Cycle numbers count edges. Cycle k is the cycle that ends with edge Ek. A request
+accepted at edge E0 is therefore in its port register in cycle 1, and a response "in
+cycle k" is shown after edge Ek-1 and is taken at edge Ek.
 
 Slots
 -----
@@ -318,12 +318,14 @@ Fetch-order tracker
 
 Each slot has a pending bit and a 2-bit epoch, both 0 after a core reset. Issue and
 return are each taken one a cycle. For an issue or return accepted at E0, the
-tracker updates at E2, and the epoch or verdict is shown in cycle 2, in request
+tracker updates at E1, and the epoch or verdict is shown in cycle 2, in request
 order. The verdict is therefore in the cycle after the return's port register.
 
-A save or restore command accepted at E0 also updates the tracker at E2: it clears
-the slot's pending bit and advances its epoch by one (mod 4). Where an issue, a
-return and a command name one slot at one update, they act in this order:
+A save or restore command updates the tracker at the edge that ends its dispatch
+cycle, which is E1 for a command accepted at E0 that does not wait (see Command
+rules). It clears the slot's pending bit and advances its epoch by one (mod 4).
+Where an issue, a return and a command name one slot at one update, they act in
+this order:
 
 1. The return is judged against the state before the update: accept when the
    pending bit is set and the epochs are equal, which clears the pending bit; drop
@@ -331,10 +333,21 @@ return and a command name one slot at one update, they act in this order:
 2. The save or restore clears the pending bit and advances the epoch.
 3. The issue sets the pending bit and is given the epoch after step 2.
 
-The environment must keep two rules. A slot has at most one fetch in flight. A
-return reaches the port before its slot has seen four saves or restores after the
-fetch's issue; a later return could meet a reused epoch and be accepted. Returns
-from before a core reset never arrive after it. The unit counts dropped returns.
+The environment must keep these rules:
+
+* A slot has at most one fetch that was issued since the slot's last save or
+  restore and has not had its verdict. Late fetches from before that save or
+  restore do not count.
+* A return is accepted no later than the edge at which the fourth save or restore
+  of its slot after the issue is dispatched. A command at the issue's own update is
+  ordered before the issue and does not count. A later return could meet a reused
+  epoch and be accepted.
+* A ray does not end, and its slot is not cleared, while its node fetch is in
+  flight. Otherwise the old return would be accepted for the next ray of that slot,
+  which gets the same epoch.
+* Returns from before a core reset never arrive after it.
+
+The unit counts dropped returns.
 
 Commands
 --------
@@ -431,9 +444,13 @@ position ``j``), and ``s = d - c``. The pending bit and epoch change as above.
 row is in the bank's forwarding register, the register is cleared.
 
 All reads of a restore are sent back to back as port cycles allow, and none waits
-for another's data. Up to RESTORE_OUTSTANDING restores (2 to 4, 4 in this build)
-have reads outstanding at once. With a 12-cycle read latency, three-read rays are
-restored at one every ``12 / RESTORE_OUTSTANDING`` cycles.
+for another's data. Reads are counted in lines. With RESTORE_OUTSTANDING = N (2 to
+4), up to 3N lines are outstanding at the memory port, which with a 12-cycle read
+latency restores three-read rays at one every ``12 / N`` cycles. The specification
+derives the line credits and the number of restore contexts.
+
+The scheduler must not send a restore with ``cmd_depth`` above 263, and a ray's
+stack must not cross the top of the 40-bit address space.
 
 Command rules
 ~~~~~~~~~~~~~
@@ -564,8 +581,9 @@ Resets and modes
 
 ``rst_n`` resets the ``clk`` domain and ``apb_presetn`` the ``apb_pclk`` domain. Each is
 asserted asynchronously and released through a two-flop synchronizer in its own
-domain. While a domain is in reset, every ready output of that domain is low, and
-so is every valid output.
+domain. While a domain is in reset, every ready output of that domain is low. Every
+valid output is low from the first edge of the domain's clock after the reset is
+asserted.
 
 * ``rst_n`` alone clears the slots' counters, the tracker, all commands and reads in
   progress, and the counters. The APB registers keep their values. The core's copy

@@ -1,0 +1,139 @@
+Chebec-RSU design review
+========================
+
+The plan was reviewed before design work for faults in normal operation, at its
+limits, in errors and mode changes, and against its budgets. A second review
+worked further cases through it, and the protocol models added one more. Each row
+gives the failing case, its severity, the change made (or why none was) and the
+test or run that covers it. Bench runs are named as in the specification section
+"Verification".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 12 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The spill count lived only in the state word, which a push never
+       writes. A save between an evicting push and the state-word rewrite
+       reported the old depth and overwrote a spilled entry, and a push onto a
+       full ring had no way to hand out its evicted entry.
+     - blocks sign-off
+     - Head, count and spill count of each slot live in bank flops and change
+       in one cycle. An evicting push returns the entry and raises the spill
+       count, an empty pop lowers it, and a save reports the depth from the
+       flops.
+     - ``stack``, ``collide``, reference model
+   * - R2
+     - A save read the stack row between a push's read and its write, so
+       the record's ring count and stack row differed by one entry.
+     - blocks sign-off
+     - A push's read and write are a locked pair, and the write of a started
+       push outranks save reads. Push/pop ready is low from the save's
+       accepting edge until its snapshot.
+     - ``collide``, with the cut asserted
+   * - R3
+     - With four ray places, a three-read ray holds its place for about 15
+       cycles, so rays came one per 3.75 to 4.25 cycles instead of three.
+     - blocks a target
+     - Reads are counted in line credits (``3N + 2``) and contexts are sized
+       from a ray's stay (``ceil(1.5N)``).
+     - ``workload`` figure ``restore_cycles_per_ray``
+   * - R4
+     - Two saves in consecutive cycles, or restore reads at the port, pushed
+       a record line past its sixth cycle.
+     - blocks a target
+     - The request port is scheduled at dispatch, and a save is accepted only
+       when its record line gets its edge. Lines go ahead of stack beats and
+       restore reads.
+     - ``workload`` figure ``save_first_line_cycles``
+   * - R5
+     - A restore with no save active queued its reads behind the save
+       subtree's closed gate and hung.
+     - blocks sign-off
+     - The request queue and port register have their own gate, enabled by
+       either activity.
+     - ``restore_only``, assertion that a gated subtree holds no work
+   * - R6
+     - Gates closed during reset left the flops behind them unreset, and the
+       request valid was unknown after release.
+     - blocks sign-off
+     - Every coarse gate is open while its domain's reset is asserted.
+     - four-state simulation script
+   * - R7
+     - A synchronously reset ready accepted a command in the edge after
+       ``rst_n`` fell, and stale returns could match reissued tags or epoch 0
+       after release.
+     - blocks sign-off
+     - Ready outputs fall with the reset synchronizer's output. The traversal
+       pipeline and crossbar port are reset with the block, and unknown tags
+       are dropped and counted.
+     - ``reset_core``, ``reset_apb``
+   * - R8
+     - A0 repaired to its own figures left thousands of hold paths and
+       512-bit nets that B0's figures fail, far over B0's 1,440 cells.
+     - blocks B0 sign-off
+     - Every A0 full pass counts the B0 exposure, which must stay at or below
+       1,000, and A0's repair margins are set from it.
+     - B0 exposure script on each A0 full pass, recorded in runs/
+   * - R9
+     - The west strip would have run at about 55% flops and 74% cells with
+       the tracker, against under 30% in the word channel.
+     - costs margin
+     - The strip widens to 30 um and the channel narrows to 22 um. The
+       tracker moves into the row gap between banks 1 and 2.
+     - density map of the trial netlist's global placement
+   * - R10
+     - The plan counted about 6,200 macro inputs (there are 3,168), and took
+       the 50 ps early clock without its cost at SS.
+     - minor
+     - Figures corrected, and about 85 ps is booked in every macro input
+       path.
+     - clock tree report of the macro offset at FF and SS, hold buffer area
+   * - S1
+     - Second review: a slot saved with entries left, or whose ray ended
+       early, kept its counters, and the next ray in it popped the old
+       entries.
+     - blocks sign-off
+     - The push/pop port has a clear operation, which the traversal pipeline
+       sends before every new ray.
+     - ``stack`` (clear after a save and after an early end), reference model
+   * - S2
+     - Second review: a save that fell between an empty pop and the pipeline's
+       read of the spilled entry recorded a depth without that entry, so a
+       subtree was lost.
+     - blocks sign-off
+     - A save is sent only at a step boundary, with only a node fetch in
+       flight.
+     - ``collide``, with the rule asserted on the traversal side
+   * - S3
+     - Second review: a save to a record line that a waiting restore had not
+       yet read overwrote the restored ray.
+     - blocks sign-off
+     - A restore's lines may be rewritten only after its completion.
+     - ``address``
+   * - S4
+     - Second review: a core reset alone cleared the status data that the APB
+       side was capturing, which then took mixed or metastable bits.
+     - blocks sign-off
+     - Held data registers are not reset, and a side leaving reset waits for
+       the other side's handshake to be idle before new data.
+     - ``reset_core``, ``reset_apb``, sign-off's crossing check
+   * - S5
+     - Second review: at 5 or 6 restores outstanding the rate of ``N`` rays
+       per 12 cycles needs more than one line a cycle, which no port carries.
+     - blocks a target
+     - RESTORE_OUTSTANDING is restricted to 2 to 4.
+     - ``workload`` figures ``restore_outstanding`` and
+       ``restore_cycles_per_ray``
+   * - M1
+     - Message model: a ray ends with its node fetch in flight, and the
+       return is accepted for the empty slot or the next ray in it, because
+       ending a ray leaves the pending bit and epoch as they were.
+     - blocks sign-off
+     - A ray ends, and its slot is cleared, only after its fetch has returned.
+     - ``fetch``, ``make model``
