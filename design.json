@@ -18,14 +18,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "apb_pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "apb_presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "chebec_rsu_tb",
-    "files": ["tb/chebec_rsu_tb.sv"],
+    "files": [
+      "tb/rsu_tb_pkg.sv",
+      "tb/rsu_tb_model_pkg.sv",
+      "tb/rsu_tb_env_pkg.sv",
+      "tb/rsu_tb_seq_pkg.sv",
+      "tb/rsu_tb_bank_driver.sv",
+      "tb/rsu_tb_command_driver.sv",
+      "tb/rsu_tb_fetch_driver.sv",
+      "tb/rsu_tb_memory.sv",
+      "tb/rsu_tb_monitor.sv",
+      "tb/rsu_tb_apb.sv",
+      "tb/rsu_tb_test_load.sv",
+      "tb/rsu_tb_test_slot.sv",
+      "tb/rsu_tb_test_fetch.sv",
+      "tb/rsu_tb_test_reset.sv",
+      "tb/chebec_rsu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -45,9 +79,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rsu_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_full_save_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_full_save_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
