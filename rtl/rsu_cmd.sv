@@ -99,6 +99,7 @@ module rsu_cmd
   logic                      save_can_go;
   logic                      restore_can_go;
   logic                      dispatch;
+  logic                      port_fresh;
 
   // Accept into the port register
   assign cmd_ready = cmd_ready_q & rst_n;
@@ -115,6 +116,15 @@ module rsu_cmd
       port_valid <= 1'b1;
     end else if (dispatch) begin
       port_valid <= 1'b0;
+    end
+  end
+
+  // Mark the first cycle of each accepted command
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_fresh <= 1'b0;
+    end else begin
+      port_fresh <= accept;
     end
   end
 
@@ -165,7 +175,9 @@ module rsu_cmd
   assign dispatch_stack_base = port_stack_base;
   assign dispatch_depth = port_depth;
 
-  assign cmd_upd_valid = dispatch;
+  // Update the tracker in the cycle after acceptance, even for a command that
+  // then waits for CTRL or its slot, so the epoch order follows the port order
+  assign cmd_upd_valid = port_fresh;
   assign cmd_upd_slot = port_slot;
 
   // Hold each bank's save request until its snapshot
