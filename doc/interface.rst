@@ -23,6 +23,11 @@ Every output is driven by a flip-flop. The exception is each ready output, which
 the AND of a flip-flop and the output of its domain's reset synchronizer, so that it
 falls as soon as the domain's reset is asserted.
 
+Between responses, each response output keeps the value of its last response.
+After a reset, the push/pop response, fetch, completion and APB read data outputs
+are 0 until their first response. The word read data is undefined until the first
+read response of its bank.
+
 Cycle numbers count edges. Cycle k is the cycle that ends with edge Ek. A request
 accepted at edge E0 is therefore in its port register in cycle 1, and a response "in
 cycle k" is shown after edge Ek-1 and is taken at edge Ek.

@@ -131,6 +131,7 @@ module rsu_bank
   logic [1:0]           status;
   logic [SPILL_W-1:0]   spill_reply;
   logic [HEAD_W-1:0]    position;
+  logic [ENTRY_W-1:0]   entry_pick;
   logic [HEAD_W-1:0]    head_after;
   logic [COUNT_W-1:0]   count_after;
   logic [SPILL_W-1:0]   spill_after;
@@ -372,14 +373,29 @@ module rsu_bank
   assign two_cycle = needs_row & ~forward_hit;
   assign row_source = second_cycle ? stack_rdata : forward_data;
 
+  // Select ring positions with a loop of constant part-selects. One front end
+  // read a part-select indexed by position times ENTRY_W as a constant zero.
   always_comb begin
     row_merged = row_source;
     if (push_writes) begin
-      row_merged[position*ENTRY_W +: ENTRY_W] = stk_head_data;
+      for (int p = 0; p < RING_SIZE; p++) begin
+        if (position == HEAD_W'(p)) begin
+          row_merged[p*ENTRY_W +: ENTRY_W] = stk_head_data;
+        end
+      end
     end
   end
 
-  assign entry_out = (pop_ok | push_evict) ? row_source[position*ENTRY_W +: ENTRY_W] : '0;
+  always_comb begin
+    entry_pick = '0;
+    for (int p = 0; p < RING_SIZE; p++) begin
+      if (position == HEAD_W'(p)) begin
+        entry_pick = row_source[p*ENTRY_W +: ENTRY_W];
+      end
+    end
+  end
+
+  assign entry_out = (pop_ok | push_evict) ? entry_pick : '0;
 
   // Hold the head for a second cycle after a macro read
   always_ff @(posedge clk) begin
