@@ -1,0 +1,45 @@
+# Tool invocations of the flow stages
+
+SYNTH_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
+                $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+              $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(THREADS)
+
+# Synthesis
+$(SYNTH_NETLIST): $(FLOW_DIR)/synth.sum
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: gatesyn, log in $(SYNTH_DIR)/synth.log"
+	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
+	  RESTORE_OUTSTANDING=$(RESTORE_OUTSTANDING) \
+	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# Floorplan, scan flops and power grid
+$(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.sum
+	@echo "floorplan: laypnr, log in $(FLOW_DIR)/2_floorplan.log"
+	@$(LAYOUT_ENV) laypnr -threads $(THREADS) -exit -no_splash -log $(FLOW_DIR)/2_floorplan.log flow/floorplan.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/2_floorplan.log; exit 1; }
+	@grep -E "^(scan|floorplan):" $(FLOW_DIR)/2_floorplan.log
+
+# Global placement, scan chains and placed timing
+$(PLACE_DEF): $(FLOW_DIR)/place.sum
+	@echo "placement: laypnr, log in $(FLOW_DIR)/3_place.log"
+	@$(LAYOUT_ENV) laypnr -threads $(THREADS) -exit -no_splash -log $(FLOW_DIR)/3_place.log flow/place.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/3_place.log; exit 1; }
+	@grep -E "^(scan|placement):" $(FLOW_DIR)/3_place.log
+
+# Equivalence of the synthesized netlist with the RTL
+EQCHECK_DIR = $(FLOW_DIR)/eqcheck
+EQCHECK_FILES := tools/eqcheck_job.sh
+equivalence: $(FLOW_DIR)/eqcheck.pass
+
+$(FLOW_DIR)/eqcheck.sum: $(SYNTH_NETLIST) FORCE
+	$(call content_sum,$(SYNTH_NETLIST) $(RTL_FILES) $(EQCHECK_FILES),)
+
+$(FLOW_DIR)/eqcheck.pass: $(FLOW_DIR)/eqcheck.sum
+	@rm -f $@
+	@echo "equivalence: eqcheck, log in $(EQCHECK_DIR)/eqcheck.log"
+	@EQCHECK_DIR=$(EQCHECK_DIR) SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) THREADS=$(THREADS) \
+	  RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" RESTORE_OUTSTANDING=$(RESTORE_OUTSTANDING) \
+	  bash tools/eqcheck_job.sh
+	@touch $@
