@@ -606,5 +606,5 @@ has released.
 
 Modes are ``func`` (``scan_en`` and ``scan_mode`` low) and ``shift`` (both high).
 ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` shifts the chains
-from ``scan_in`` to ``scan_out``. Chain 19 holds the ``apb_pclk`` flops, and chains 0
-to 18 the ``clk`` flops.
+from ``scan_in`` to ``scan_out``. Chain 23 holds the ``apb_pclk`` flops, and chains 0
+to 22 the ``clk`` flops.

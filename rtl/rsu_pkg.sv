@@ -31,7 +31,7 @@ package rsu_pkg;
   localparam int EPOCH_W = 2;
 
   // Scan chains: the last one is the APB clock domain's
-  localparam int SCAN_CHAINS = 20;
+  localparam int SCAN_CHAINS = 24;
 
   // Push/pop port operations
   localparam logic [1:0] STK_PUSH = 2'd0;

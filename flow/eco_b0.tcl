@@ -1,0 +1,198 @@
+# B0 timing ECO
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set flow_dir $::env(FLOW_DIR)
+
+# Load the routed A0 design at both corners
+read_db $flow_dir/6_final.odb
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+  foreach flavour {LVT SLVT} {
+    foreach group {SIMPLE INVBUF AO OA} {
+      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib.gz]
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $lib_dir/fakeram7_64x256.lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
+  ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
+
+# Free the delay cells for hold repair
+# Each holds more delay than a buffer of its size, so fewer cells go in.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+
+# Time the shift paths too
+# The functional constraints hold scan_en low, which leaves the scan inputs untimed and without hold
+# repair. Free it, but keep its own paths out, since sign-off holds it constant in every mode.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
+# Apply the B0 figures
+# Hold uncertainty rises from 5 to 10 ps and the data transition limit falls from 150 to 110 ps.
+# The clock limit of 80 ps stays.
+set_clock_uncertainty -hold 10 [all_clocks]
+set_max_transition 110 [current_design]
+set_max_transition -clock_path 80 [all_clocks]
+
+set block [ord::get_db_block]
+set reports $flow_dir/eco_b0_reports
+file mkdir $reports
+set stem $flow_dir/7_b0
+
+# Time on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef ${stem}_a0.spef
+read_spef ${stem}_a0.spef
+
+proc worst_slack {delay corner} {
+  set slacks [lmap path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+    get_property $path slack
+  }]
+  if {![llength $slacks]} { return "none" }
+  format %.1f [tcl::mathfunc::min {*}$slacks]
+}
+foreach corner {ss ff} {
+  puts "eco_b0: A0 layout at B0 figures, $corner setup slack [worst_slack max $corner] ps, hold slack [worst_slack min $corner] ps"
+}
+report_check_types -max_slew -violators > $reports/slew_before.rpt
+
+# Record the A0 cells and nets
+set a0_cells [dict create]
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  incr cells
+  dict set a0_cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set a0_pins [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set a0_pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+}
+set budget [expr {int(0.03 * $cells)}]
+puts "eco_b0: $cells standard cells, budget $budget changed cells"
+
+# Freeze the clock tree
+# Macros, pins, clock tree and grid are frozen for the stepping.
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} { set_dont_touch [get_nets [$net getName]] }
+}
+
+# Repair slew and hold
+# Only a small margin is kept, because every cell counts against the budget.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 3 -cap_margin 3
+repair_timing -hold -hold_margin 2
+
+# Sort the cells into kept and changed
+proc changed_cells {block a0_cells} {
+  set found [dict create added {} resized {} moved {} removed {}]
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $a0_cells $name]} {
+      dict lappend found added $name
+      continue
+    }
+    lassign [dict get $a0_cells $name] old_master old_x old_y old_orient
+    if {$old_master ne [$master getName]} {
+      dict lappend found resized $name
+    } elseif {[list $old_x $old_y] ne [$inst getLocation] || $old_orient ne [$inst getOrient]} {
+      dict lappend found moved $name
+    }
+  }
+  foreach name [dict keys $a0_cells] {
+    if {![dict exists $present $name]} { dict lappend found removed $name }
+  }
+  return $found
+}
+
+# Legalize the new and resized cells alone
+set changes [changed_cells $block $a0_cells]
+set movable [dict create]
+foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
+  dict set movable $name 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# Rip up the nets whose pins changed or moved
+set changes [changed_cells $block $a0_cells]
+set touched [dict create]
+foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  if {![dict exists $a0_pins $name] || [dict get $a0_pins $name] ne $pins} { dict set touched $name $net }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco_b0: [dict size $touched] nets to route again"
+
+# Route the changes
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# Fill the rows again
+# The placer fills beside each threshold flavour with fill of that flavour, so both are listed.
+filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# Count the changed cells against the budget
+set total 0
+foreach kind {added resized moved removed} {
+  set count [llength [dict get $changes $kind]]
+  incr total $count
+  puts "eco_b0: $count cells $kind"
+}
+set share [expr {100.0 * $total / $cells}]
+puts [format "eco_b0: %d changed cells, %.2f%% of %d, budget %d" $total $share $cells $budget]
+set report [open $reports/changes.rpt w]
+foreach kind {added resized moved removed} {
+  foreach name [dict get $changes $kind] { puts $report "$kind $name" }
+}
+close $report
+
+# Save the B0 layout
+write_db $stem.odb
+write_def $stem.def
+
+# Time the result on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $stem.spef
+read_spef $stem.spef
+foreach corner {ss ff} {
+  puts "eco_b0: B0 layout, $corner setup slack [worst_slack max $corner] ps, hold slack [worst_slack min $corner] ps"
+}
+report_check_types -max_slew -max_capacitance -violators > $reports/limits.rpt
+if {$total > $budget} {
+  error "eco_b0: $total changed cells exceed the budget of $budget"
+}

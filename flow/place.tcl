@@ -1,0 +1,48 @@
+# Chebec-RSU global placement
+
+source flow/setup.tcl
+
+read_db $flow_dir/2_floorplan.odb
+read_sdc $::env(FUNC_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Place once without timing to find the flops' neighbourhoods and the pins' best slots
+set density 0.55
+global_placement -skip_io -density $density
+source flow/pins.tcl
+
+# Stitch the chains by location
+source flow/scan_stitch.tcl
+
+# Place again, timing driven, with the chains and the scan_en tree in. Go on from the first
+# placement and leave registers where the wires put them, because spreading registers along
+# the late paths scatters each bank's flops over the whole die.
+global_placement -timing_driven -incremental -skip_register_spreading -density $density
+
+# Repair slew and load, then legalize; repeat once for nets that legalizing stretched
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# Report placed timing at the slow corner with estimated parasitics
+estimate_parasitics -placement
+set reports $flow_dir/place_reports
+file mkdir $reports
+report_worst_slack -max > $reports/worst_slack.rpt
+report_tns > $reports/tns.rpt
+report_wns > $reports/wns.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -format full_clock_expanded > $reports/setup_paths.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/setup_ends.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/electrical.rpt
+report_design_area > $reports/area.rpt
+puts "placement: [exec cat $reports/worst_slack.rpt]"
+puts "placement: [exec cat $reports/tns.rpt]"
+
+write_db $flow_dir/3_place.odb
+write_def $flow_dir/3_place.def
+puts "placement: written $flow_dir/3_place.odb and 3_place.def"
