@@ -1,0 +1,112 @@
+# The project's own checks beside sign-off
+
+FLOW_DIR ?= build/flow
+CHECK_DIR ?= build/checks
+CHECK_THREADS ?= 2
+PLACE_DEF ?= $(FLOW_DIR)/3_place.def
+FINAL_DEF ?= $(FLOW_DIR)/6_final.def
+FINAL_SPEF ?= $(FLOW_DIR)/6_final.spef
+FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
+FUNC_SDC ?= constraints/func.sdc
+HOLD_LOGS ?= $(wildcard $(FLOW_DIR)/*.log)
+OPENROAD ?= openroad -no_init -threads $(CHECK_THREADS) -exit
+
+.PHONY: check-floorplan check-scan-shift check-xprop check-targets check-utilization check-cells check-clock-tree \
+  check-idle-power check-selftest
+
+# Floorplan and scan targets of the placed design
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(PLACE_DEF)
+
+# Scan shift through every chain of the final netlist, or of the placed design
+# with SCAN_DEF=build/flow/3_place.def. The script runs Icarus unless the
+# simulator's make include gives SCAN_SIM_COMMAND.
+ifdef SCAN_DEF
+SCAN_NETLIST = $(CHECK_DIR)/scan/stitched.v
+$(SCAN_NETLIST): $(SCAN_DEF)
+	@mkdir -p $(dir $@)
+	NETLIST_DEF=$< NETLIST_OUT=$@ $(OPENROAD) scripts/def_to_verilog.tcl
+else
+SCAN_NETLIST = $(FINAL_NETLIST)
+endif
+
+check-scan-shift: $(SCAN_NETLIST)
+	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --work $(CHECK_DIR)/scan/sim \
+	  $(if $(SCAN_SIM_COMMAND),--command "$(SCAN_SIM_COMMAND)")
+
+# Control outputs known after reset, on the RTL and the final netlist
+check-xprop: xprop-rtl xprop-netlist
+
+# Targets that sign-off does not judge, on the final layout
+check-targets: check-utilization check-cells check-clock-tree check-idle-power
+
+check-utilization:
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --only utilization,outline
+
+check-cells:
+	python3 scripts/check_cell_targets.py --def $(FINAL_DEF) --logs $(HOLD_LOGS)
+
+check-clock-tree:
+	@mkdir -p $(CHECK_DIR)/clock
+	for corner in ss ff; do \
+	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_SDC=$(FUNC_SDC) CLOCK_CORNER=$$corner \
+	  CLOCK_OUT=$(CHECK_DIR)/clock/clock_$$corner.txt $(OPENROAD) scripts/clock_report.tcl \
+	    > $(CHECK_DIR)/clock/clock_$$corner.log 2>&1 || { tail -5 $(CHECK_DIR)/clock/clock_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/check_clock_tree.py --ss $(CHECK_DIR)/clock/clock_ss.txt --ff $(CHECK_DIR)/clock/clock_ff.txt
+
+# The simulator writes each window's net activity, which is given to the pins
+# and priced on the final layout
+check-idle-power: power-activity
+	for window in load idle; do \
+	  python3 scripts/check_idle_power.py pins --saif $(CHECK_DIR)/power/$$window.saif --netlist $(FINAL_NETLIST) \
+	    --out $(CHECK_DIR)/power/$$window.pins.saif || exit 1; \
+	  POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) POWER_SDC=$(FUNC_SDC) POWER_SAIF=$(CHECK_DIR)/power/$$window.pins.saif \
+	  POWER_SCOPE=chebec_rsu_tb/dut POWER_OUT=$(CHECK_DIR)/power/$$window.rpt $(OPENROAD) scripts/power_report.tcl \
+	    > $(CHECK_DIR)/power/$$window.report.log 2>&1 || { tail -5 $(CHECK_DIR)/power/$$window.report.log; exit 1; }; \
+	done
+	python3 scripts/check_idle_power.py check --load $(CHECK_DIR)/power/load.rpt --idle $(CHECK_DIR)/power/idle.rpt
+
+# Each check run on a bad input of its own must fail with the expected words
+SELFTEST_DIR = $(CHECK_DIR)/selftest
+comma := ,
+CASES = tests/cases
+expect_fail = @echo "selftest: $(1)"; \
+  $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; status=$$?; \
+  if [ $$status -eq 0 ]; then echo "selftest: $(1) passed a bad input"; exit 1; fi; \
+  if ! grep -qF "$(3)" $(SELFTEST_DIR)/$(1).log; then \
+    echo "selftest: $(1) failed without '$(3)'"; tail -5 $(SELFTEST_DIR)/$(1).log; exit 1; fi; \
+  echo "selftest: $(1) failed as expected"
+
+check-selftest:
+	@rm -rf $(SELFTEST_DIR) && mkdir -p $(SELFTEST_DIR)
+	$(call expect_fail,floorplan_missing,python3 scripts/check_floorplan.py --def $(CASES)/no_such.def,missing input)
+	$(call expect_fail,floorplan_utilization,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_bad.def --only utilization,is outside 48 +/- 2%)
+	$(call expect_fail,floorplan_utilization_setting,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_bad.def --only utilization --flow $(CASES)/flow_utilization_bad.mk,sizes the core at 55%)
+	$(call expect_fail,floorplan_outline,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_bad.def --only outline,not 1.5 +/- 0.05)
+	$(call expect_fail,floorplan_band,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_bad.def --only keepouts,u_state.u_macro has no 2.0 um band)
+	$(call expect_fail,floorplan_band_cell,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_bad.def --only keepouts,cells lie in the pin band)
+	$(call expect_fail,floorplan_pin_side,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_bad.def --only pins,trv_b2_word_valid is on the E edge)
+	$(call expect_fail,floorplan_macro_orient,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_bad.def --only macros,bank 2 ray is R0$(comma) not MY)
+	$(call expect_fail,floorplan_chain_cut,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_bad.def --only scan,chain 3 is broken)
+	$(call expect_fail,floorplan_chain_domain,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_bad.def --only scan,chain 5 holds 1 flops that are not on clk)
+	$(call expect_fail,floorplan_chain_sync,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_bad.def --only scan,a synchronizer's first stage)
+	$(call expect_fail,floorplan_layers,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_bad.def --only layers --flow $(CASES)/flow_layers_bad.tcl,routes signals on M2-M8)
+	$(call expect_fail,floorplan_unread,python3 scripts/check_floorplan.py --def $(CASES)/floorplan_truncated.def,has no DIEAREA)
+	$(call expect_fail,scan_shift,python3 scripts/scan_shift_sim.py --netlist $(CASES)/scan_broken.v --work $(SELFTEST_DIR)/scan,chain 4 shifts wrongly)
+	$(if $(SCAN_SIM_COMMAND),$(call expect_fail,scan_shift_simulator,python3 scripts/scan_shift_sim.py --netlist $(CASES)/scan_broken.v --work $(SELFTEST_DIR)/scan_simulator --command "$(SCAN_SIM_COMMAND)",chain 4 shifts wrongly))
+	$(call expect_fail,scan_trace,python3 scripts/scan_shift_sim.py --netlist $(CASES)/scan_broken.v --work $(SELFTEST_DIR)/scan,chain 7 is broken in the netlist)
+	$(call expect_fail,cell_models,python3 scripts/cell_models.py --netlist $(CASES)/cells_unknown.v --out $(SELFTEST_DIR)/cells.v,is in no LEF)
+	$(call expect_fail,xprop,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xprop-rtl CHECK_DIR=$(SELFTEST_DIR) XPROP_DUT_FILES="rtl/rsu_pkg.sv $(CASES)/xprop_unreset_valid.sv",mem_req_valid is x)
+	$(call expect_fail,cells_slvt,python3 scripts/check_cell_targets.py --def $(CASES)/cells_bad.def,SLVT cells are 40.0% of cells)
+	$(call expect_fail,cells_hold,python3 scripts/check_cell_targets.py --def $(CASES)/cells_bad.def,hold buffers take)
+	$(call expect_fail,cells_hold_names,python3 scripts/check_cell_targets.py --def $(CASES)/cells_bad.def --logs $(CASES)/hold_repair.log,their names are not the router's)
+	$(call expect_fail,clock_tree,python3 scripts/check_clock_tree.py --ss $(CASES)/clock_ss.txt --ff $(CASES)/clock_ff.txt,less than 50 ps)
+	$(call expect_fail,clock_transition,python3 scripts/check_clock_tree.py --ss $(CASES)/clock_ss.txt --ff $(CASES)/clock_ff.txt,over 80 ps)
+	$(call expect_fail,clock_report,CLOCK_DEF=$(CASES)/no_such.def CLOCK_SPEF=$(CASES)/no_such.spef CLOCK_SDC=$(FUNC_SDC) CLOCK_CORNER=ss CLOCK_OUT=$(SELFTEST_DIR)/clock.txt $(OPENROAD) scripts/clock_report.tcl,names no file)
+	$(call expect_fail,power_windows,python3 scripts/check_idle_power.py windows --log $(CASES)/power_bench.log --out $(SELFTEST_DIR)/windows.mk,prints no FIGURE idle_start_ns)
+	$(call expect_fail,power_pins,python3 scripts/check_idle_power.py pins --saif $(CASES)/power_wrong_scope.saif --netlist $(CASES)/scan_broken.v --out $(SELFTEST_DIR)/pins.saif,has no scope chebec_rsu_tb/dut)
+	$(call expect_fail,power_ratio,python3 scripts/check_idle_power.py check --load $(CASES)/power_load.rpt --idle $(CASES)/power_idle.rpt,over 15%)
+	$(call expect_fail,power_report,POWER_DEF=$(CASES)/no_such.def POWER_SPEF=$(CASES)/no_such.spef POWER_SDC=$(FUNC_SDC) POWER_SAIF=$(CASES)/power_wrong_scope.saif POWER_SCOPE=chebec_rsu_tb/dut POWER_OUT=$(SELFTEST_DIR)/power.rpt $(OPENROAD) scripts/power_report.tcl,power: missing)
+	$(call expect_fail,netlist_from_def,NETLIST_DEF=$(CASES)/no_such.def NETLIST_OUT=$(SELFTEST_DIR)/stitched.v $(OPENROAD) scripts/def_to_verilog.tcl,netlist: missing)
+	@echo "selftest: every check failed on its bad input"

@@ -1,0 +1,2 @@
+# Signal layers one too high
+set_routing_layers -signal M2-M8 -clock M4-M8
