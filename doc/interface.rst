@@ -601,8 +601,11 @@ asserted.
   side, that side starts no new transfer until it sees the other side's handshake
   signal idle, so the other side never captures data that is changing.
 
-Every port can transfer in the first cycle after its domain's reset synchronizer
-has released.
+The ``clk`` ports can first transfer at the fifth rising edge of ``clk`` after
+``rst_n`` rises, which is the third after the synchronizer releases: the core
+reset is carried to each unit through a local register, and each ready flop
+rises one edge after its unit leaves reset. The APB port can transfer in the first
+cycle after its synchronizer has released.
 
 Modes are ``func`` (``scan_en`` and ``scan_mode`` low) and ``shift`` (both high).
 ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` shifts the chains

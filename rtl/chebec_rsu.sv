@@ -160,6 +160,9 @@ module chebec_rsu
   end
 
   // Resets
+  // Every unit delays rst_n_sync by a register stage of its own. Only these
+  // stages, the ready gates, the port valid flops and the clock gate enables take
+  // rst_n_sync itself.
   logic                      rst_n_sync;
   logic                      apb_rst_n_sync;
 
@@ -334,8 +337,9 @@ module chebec_rsu
   );
 
   // Coarse clock gates
-  // Each gate is held open while the core reset is asserted, so that every flop
-  // behind it is reset.
+  // Each gate is held open while the synchronizer output is low. The flops behind
+  // it take their unit's local reset, one edge later, and still see at least one
+  // reset edge through the open gate, however short the reset.
   logic                      save_active;
   logic                      restore_active;
   logic                      save_clk;
@@ -453,6 +457,7 @@ module chebec_rsu
 
   rsu_serializer u_serializer (
     .clk                  (save_clk),
+    .core_clk             (clk),
     .rst_n                (rst_n_sync),
     .dispatch_save        (dispatch_save),
     .dispatch_slot        (dispatch_slot),
@@ -484,6 +489,7 @@ module chebec_rsu
 
   rsu_stack_merger u_stack_merger (
     .clk             (save_clk),
+    .core_clk        (clk),
     .rst_n           (rst_n_sync),
     .snap_valid      (snap_valid),
     .snap_stack      (snap_stack),
@@ -508,6 +514,8 @@ module chebec_rsu
   logic [LINE_ADDR_W-1:0]    read_addr;
   logic [TAG_W-1:0]          read_tag;
   logic                      read_ready;
+  logic                      read_sent;
+  logic [TAG_W-1:0]          read_sent_tag;
   logic                      return_valid;
   logic [TAG_W-1:0]          return_tag;
   logic [LINE_W-1:0]         return_data;
@@ -519,6 +527,7 @@ module chebec_rsu
     .REGISTER_STAGES (READ_STAGES)
   ) u_restore (
     .clk                  (restore_clk),
+    .core_clk             (clk),
     .rst_n                (rst_n_sync),
     .dispatch_restore     (dispatch_restore),
     .dispatch_slot        (dispatch_slot),
@@ -534,6 +543,8 @@ module chebec_rsu
     .read_addr            (read_addr),
     .read_tag             (read_tag),
     .read_ready           (read_ready),
+    .read_sent            (read_sent),
+    .read_sent_tag        (read_sent_tag),
     .return_valid         (return_valid),
     .return_tag           (return_tag),
     .return_data          (return_data),
@@ -574,6 +585,8 @@ module chebec_rsu
     .read_addr       (read_addr),
     .read_tag        (read_tag),
     .read_ready      (read_ready),
+    .read_sent       (read_sent),
+    .read_sent_tag   (read_sent_tag),
     .save_done       (save_done),
     .save_done_slot  (save_done_slot),
     .save_done_depth (save_done_depth),

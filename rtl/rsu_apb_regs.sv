@@ -28,6 +28,8 @@ module rsu_apb_regs
 
   localparam int STATUS_W = 96;
 
+  logic                      local_rst_n;
+
   // Core counters
   logic [15:0]               memory_drops;
   logic [15:0]               fetch_drops;
@@ -61,9 +63,14 @@ module rsu_apb_regs
   logic                      known_address;
   logic [31:0]               read_value;
 
+  // Delay the core reset by one local register stage
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Count completions and drops
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       saves <= '0;
       restores <= '0;
       memory_drops <= '0;
@@ -121,13 +128,13 @@ module rsu_apb_regs
   // its data, which may be changing.
   rsu_sync #(.WIDTH(1)) u_ctrl_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (local_rst_n),
     .d     (ctrl_request),
     .q     (ctrl_request_synced)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       ctrl_take_armed <= 1'b0;
       ctrl_ack <= 1'b0;
       save_enable <= 1'b1;
@@ -147,13 +154,13 @@ module rsu_apb_regs
   // Send the counters from the core side
   rsu_sync #(.WIDTH(1)) u_status_ack_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (local_rst_n),
     .d     (status_ack),
     .q     (status_ack_synced)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       status_send_armed <= 1'b0;
       status_request <= 1'b0;
     end else begin

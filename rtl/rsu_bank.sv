@@ -30,7 +30,7 @@ module rsu_bank
   output logic [ENTRY_W-1:0]   stk_rdata,
   output logic [SPILL_W-1:0]   stk_rspill,
 
-  // Save snapshot
+  // Save snapshot, requested by a pulse in the dispatch cycle
   input  logic                 save_claim,
   input  logic                 save_req,
   input  logic [ROW_W-1:0]     save_row,
@@ -56,6 +56,8 @@ module rsu_bank
 
   localparam int WAIT_W = 2;
 
+  logic                 local_rst_n;
+
   // Ring head, count and spill of every row
   logic [HEAD_W-1:0]    ring_head [ROWS];
   logic [COUNT_W-1:0]   ring_count [ROWS];
@@ -64,6 +66,10 @@ module rsu_bank
   // Saves claimed and not yet read
   logic [WAIT_W-1:0]    saves_open;
   logic [WAIT_W-1:0]    saves_open_next;
+
+  // Dispatched save waiting for its read
+  logic                 save_wait;
+  logic [ROW_W-1:0]     save_wait_row;
 
   // Word port registers
   logic                 word_ready_q;
@@ -131,6 +137,8 @@ module rsu_bank
   logic [1:0]           status;
   logic [SPILL_W-1:0]   spill_reply;
   logic [HEAD_W-1:0]    position;
+  logic [RING_SIZE-1:0] position_hot;
+  logic [RING_SIZE-1:0] pick_position;
   logic [ENTRY_W-1:0]   entry_pick;
   logic [HEAD_W-1:0]    head_after;
   logic [COUNT_W-1:0]   count_after;
@@ -139,10 +147,23 @@ module rsu_bank
   logic [WORD_W-1:0]    row_merged;
   logic [ENTRY_W-1:0]   entry_out;
 
-  // Forwarding register
+  // Push decoded in the read cycle of a two-cycle request
+  logic [RING_SIZE-1:0] read_position;
+  logic                 read_push;
+
+  // Forwarding register, with the push position of its row
   logic                 forward_valid;
   logic [ROW_W-1:0]     forward_row;
   logic [WORD_W-1:0]    forward_data;
+  logic [RING_SIZE-1:0] forward_push_position;
+  logic                 forward_push_blocked;
+  logic [HEAD_W-1:0]    push_position_after;
+
+  // Stack row merge and write
+  logic [RING_SIZE-1:0] merge_position;
+  logic                 merge_write;
+  logic                 stack_read;
+  logic                 stack_write;
 
   // Ring flop write port
   logic                 ring_write;
@@ -178,6 +199,11 @@ module rsu_bank
   logic                 word_read_busy;
   logic                 word_read_state;
 
+  // Delay the reset by one local register stage
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n_sync;
+  end
+
   assign word_ready = word_ready_q & rst_n_sync;
   assign stk_ready = stk_ready_q & rst_n_sync;
   assign word_accept = word_valid & word_ready;
@@ -187,10 +213,27 @@ module rsu_bank
   assign saves_open_next = saves_open + WAIT_W'(save_claim) - WAIT_W'(save_ack);
 
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!local_rst_n) begin
       saves_open <= '0;
     end else begin
       saves_open <= saves_open_next;
+    end
+  end
+
+  // Register the dispatched save and hold it until its read
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      save_wait <= 1'b0;
+    end else if (save_req) begin
+      save_wait <= 1'b1;
+    end else if (save_go) begin
+      save_wait <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (save_req) begin
+      save_wait_row <= save_row;
     end
   end
 
@@ -201,10 +244,10 @@ module rsu_bank
 
   // Arbitrate the macros and the ring flops. A started two-cycle push or pop finishes first, then come
   // requests older than the open save, the save read, the restore write and the newer requests.
-  assign save_go = save_req & ~second_cycle & ~word_eligible & ~stk_eligible;
-  assign rest_go = rest_req & ~second_cycle & ~save_req;
-  assign word_go = word_eligible & (save_req | ~rest_req);
-  assign stk_go = stk_eligible & ~second_cycle & (save_req | ~rest_req);
+  assign save_go = save_wait & ~second_cycle & ~word_eligible & ~stk_eligible;
+  assign rest_go = rest_req & ~second_cycle & ~save_wait;
+  assign word_go = word_eligible & (save_wait | ~rest_req);
+  assign stk_go = stk_eligible & ~second_cycle & (save_wait | ~rest_req);
   assign stk_done = second_cycle | (stk_go & ~two_cycle);
   assign save_ack = save_go;
   assign rest_ack = rest_go;
@@ -214,10 +257,10 @@ module rsu_bank
   assign word_skid_valid_next = word_head_free ? (word_skid_valid & word_accept) : (word_skid_valid | word_accept);
 
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!local_rst_n) begin
       word_head_valid <= 1'b0;
       word_skid_valid <= 1'b0;
-      word_ready_q <= 1'b1;
+      word_ready_q <= 1'b0;
     end else begin
       if (word_head_free) begin
         word_head_valid <= word_skid_valid | word_accept;
@@ -262,10 +305,10 @@ module rsu_bank
   assign stk_skid_valid_next = stk_head_free ? (stk_skid_valid & stk_accept) : (stk_skid_valid | stk_accept);
 
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!local_rst_n) begin
       stk_head_valid <= 1'b0;
       stk_skid_valid <= 1'b0;
-      stk_ready_q <= 1'b1;
+      stk_ready_q <= 1'b0;
     end else begin
       if (stk_head_free) begin
         stk_head_valid <= stk_skid_valid | stk_accept;
@@ -372,24 +415,49 @@ module rsu_bank
   assign forward_hit = forward_valid & (forward_row == stk_head_row);
   assign two_cycle = needs_row & ~forward_hit;
   assign row_source = second_cycle ? stack_rdata : forward_data;
+  assign position_hot = RING_SIZE'(1) << position;
+
+  // Decode a two-cycle request's position in its read cycle
+  always_ff @(posedge clk) begin
+    if (stk_go & two_cycle) begin
+      read_position <= position_hot;
+      read_push <= push_writes;
+    end
+  end
+
+  // Keep the forwarded row's push position and full state
+  // They follow every change to that row's ring flops, so that a push that hits
+  // the forwarding register merges and writes without the ring flop select.
+  assign push_position_after = head_after + count_after[HEAD_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (stk_done & (needs_row | forward_hit)) begin
+      forward_push_position <= RING_SIZE'(1) << push_position_after;
+      forward_push_blocked <= count_after[COUNT_W-1] & (spill_after == SPILL_W'(SPILL_MAX));
+    end
+  end
+
+  // Merge the pushed entry from registered positions only
+  assign merge_position = second_cycle ? read_position : forward_push_position;
+  assign merge_write = second_cycle ? read_push : (forward_hit & is_push & ~forward_push_blocked);
 
   // Select ring positions with a loop of constant part-selects. One front end
   // read a part-select indexed by position times ENTRY_W as a constant zero.
   always_comb begin
     row_merged = row_source;
-    if (push_writes) begin
-      for (int p = 0; p < RING_SIZE; p++) begin
-        if (position == HEAD_W'(p)) begin
-          row_merged[p*ENTRY_W +: ENTRY_W] = stk_head_data;
-        end
+    for (int p = 0; p < RING_SIZE; p++) begin
+      if (merge_write & merge_position[p]) begin
+        row_merged[p*ENTRY_W +: ENTRY_W] = stk_head_data;
       end
     end
   end
 
+  assign pick_position = second_cycle ? read_position : position_hot;
+
   always_comb begin
     entry_pick = '0;
     for (int p = 0; p < RING_SIZE; p++) begin
-      if (position == HEAD_W'(p)) begin
+      if (pick_position[p]) begin
         entry_pick = row_source[p*ENTRY_W +: ENTRY_W];
       end
     end
@@ -399,7 +467,7 @@ module rsu_bank
 
   // Hold the head for a second cycle after a macro read
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!local_rst_n) begin
       second_cycle <= 1'b0;
     end else begin
       second_cycle <= stk_go & two_cycle;
@@ -407,25 +475,31 @@ module rsu_bank
   end
 
   // Register the push/pop response
+  // The valid flop takes the synchronizer output itself, so that it falls at the
+  // first edge of a reset as the interface requires.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       stk_rvalid <= 1'b0;
+    end else begin
+      stk_rvalid <= stk_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
       stk_rstatus <= STK_OK;
       stk_rdata <= '0;
       stk_rspill <= '0;
-    end else begin
-      stk_rvalid <= stk_done;
-      if (stk_done) begin
-        stk_rstatus <= status;
-        stk_rdata <= entry_out;
-        stk_rspill <= spill_reply;
-      end
+    end else if (stk_done) begin
+      stk_rstatus <= status;
+      stk_rdata <= entry_out;
+      stk_rspill <= spill_reply;
     end
   end
 
   // Keep the last stack row written or read by a push or pop
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!local_rst_n) begin
       forward_valid <= 1'b0;
     end else if (rest_go & (rest_row == forward_row)) begin
       forward_valid <= 1'b0;
@@ -450,7 +524,7 @@ module rsu_bank
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < ROWS; row++) begin
-      if (!rst_n_sync) begin
+      if (!local_rst_n) begin
         ring_head[row] <= '0;
         ring_count[row] <= '0;
         ring_spill[row] <= '0;
@@ -463,7 +537,7 @@ module rsu_bank
   end
 
   // Sample the ring flops of a save or a state word read
-  assign snap_row = save_go ? save_row : word_head_row;
+  assign snap_row = save_go ? save_wait_row : word_head_row;
   assign snap_take = save_go | (word_go & ~word_head_write & word_head_state);
 
   always_ff @(posedge clk) begin
@@ -475,13 +549,18 @@ module rsu_bank
   end
 
   // Drive the stack macro
-  assign stack_ce = save_go | rest_go | (stk_go & two_cycle) | (stk_done & push_writes);
-  assign stack_we = rest_go | (stk_done & push_writes);
+  // Every push or pop that misses the forwarding register reads the row, even
+  // one that turns out not to need it, to keep the ring flop select off the
+  // macro pins. The row read is then unused.
+  assign stack_read = stk_go & ~forward_hit & (is_push | is_pop);
+  assign stack_write = merge_write & (second_cycle | stk_go);
+  assign stack_ce = save_go | rest_go | stack_read | stack_write;
+  assign stack_we = rest_go | stack_write;
   assign stack_wdata = rest_go ? rest_stack : row_merged;
 
   always_comb begin
     if (save_go) begin
-      stack_addr = save_row;
+      stack_addr = save_wait_row;
     end else if (rest_go) begin
       stack_addr = rest_row;
     end else begin
@@ -498,7 +577,7 @@ module rsu_bank
 
   always_comb begin
     if (save_go) begin
-      word_macro_addr = save_row;
+      word_macro_addr = save_wait_row;
     end else if (rest_go) begin
       word_macro_addr = rest_row;
     end else begin
@@ -543,11 +622,17 @@ module rsu_bank
 
   // Return word reads in order
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!local_rst_n) begin
       word_read_busy <= 1'b0;
-      word_rvalid <= 1'b0;
     end else begin
       word_read_busy <= word_go & ~word_head_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      word_rvalid <= 1'b0;
+    end else begin
       word_rvalid <= word_read_busy;
     end
   end
@@ -566,7 +651,7 @@ module rsu_bank
 
   // Hand the snapshot to the serializer straight from the macro outputs
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!local_rst_n) begin
       save_rvalid <= 1'b0;
     end else begin
       save_rvalid <= save_go;

@@ -26,7 +26,7 @@ module rsu_cmd
   input  logic                      save_enable,
   input  logic                      restore_enable,
 
-  // Bank save requests
+  // Bank save requests, a pulse in the dispatch cycle
   output logic [BANKS-1:0]          save_claim,
   output logic [BANKS-1:0]          save_req,
   output logic [ROW_W-1:0]          save_row [BANKS],
@@ -66,6 +66,7 @@ module rsu_cmd
   // Saves between dispatch and completion
   localparam int SAVE_SLOTS = 3;
 
+  logic                      local_rst_n;
   logic                      cmd_ready_q;
   logic                      accept;
 
@@ -91,7 +92,6 @@ module rsu_cmd
 
   logic [BANKS-1:0]          save_pending;
   logic [BANKS-1:0]          save_pending_next;
-  logic [ROW_W-1:0]          save_row_q [BANKS];
   logic [1:0]                port_bank;
 
   logic                      slot_busy;
@@ -100,6 +100,11 @@ module rsu_cmd
   logic                      restore_can_go;
   logic                      dispatch;
   logic                      port_fresh;
+
+  // Delay the reset by one local register stage
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // Accept into the port register
   assign cmd_ready = cmd_ready_q & rst_n;
@@ -110,7 +115,7 @@ module rsu_cmd
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       port_valid <= 1'b0;
     end else if (accept) begin
       port_valid <= 1'b1;
@@ -121,7 +126,7 @@ module rsu_cmd
 
   // Mark the first cycle of each accepted command
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       port_fresh <= 1'b0;
     end else begin
       port_fresh <= accept;
@@ -155,7 +160,7 @@ module rsu_cmd
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       slot_busy <= 1'b0;
     end else begin
       slot_busy <= (|save_table_hit) | (|context_hit) | (dispatch & (port_slot == port_slot_next));
@@ -180,27 +185,18 @@ module rsu_cmd
   assign cmd_upd_valid = port_fresh;
   assign cmd_upd_slot = port_slot;
 
-  // Hold each bank's save request until its snapshot
+  // Send each save to its bank, which registers it, and wait for the snapshot
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic dispatch_here;
+    assign save_req[b] = dispatch_save & (port_bank == b);
+    assign save_row[b] = port_slot[7:2];
 
-    assign dispatch_here = dispatch_save & (port_bank == b);
-    assign save_req[b] = save_pending[b] | dispatch_here;
-    assign save_row[b] = save_pending[b] ? save_row_q[b] : port_slot[7:2];
-
-    assign save_pending_next[b] = save_req[b] & !save_ack[b];
+    assign save_pending_next[b] = save_req[b] | (save_pending[b] & !save_ack[b]);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         save_pending[b] <= 1'b0;
       end else begin
         save_pending[b] <= save_pending_next[b];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (dispatch_here) begin
-        save_row_q[b] <= port_slot[7:2];
       end
     end
   end
@@ -219,7 +215,7 @@ module rsu_cmd
     assign save_table_done[i] = save_done & save_table_valid[i] & (save_table_slot[i] == save_done_slot);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         save_table_valid[i] <= 1'b0;
       end else if (dispatch_save & save_table_alloc[i]) begin
         save_table_valid[i] <= 1'b1;
@@ -238,7 +234,7 @@ module rsu_cmd
   assign save_count_next = save_count + 2'(dispatch_save) - 2'(save_done);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       save_count <= '0;
       save_history <= '0;
     end else begin
@@ -254,9 +250,10 @@ module rsu_cmd
   assign port_valid_next = accept | (port_valid & !dispatch);
   assign port_restore_next = accept ? cmd_restore : port_restore;
 
+  // Open the port only after the local reset has released
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmd_ready_q <= 1'b1;
+    if (!local_rst_n) begin
+      cmd_ready_q <= 1'b0;
     end else begin
       cmd_ready_q <= !port_valid_next & !dispatch_save & (save_pending_next == '0) & (save_count_next != 2'(SAVE_SLOTS)) & context_room_next;
     end
@@ -264,7 +261,7 @@ module rsu_cmd
 
   // Set the activity flags one cycle ahead of the gated loads
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       save_active <= 1'b0;
       restore_active <= 1'b0;
     end else begin
@@ -274,29 +271,33 @@ module rsu_cmd
   end
 
   // Completions
+  // The valid flops take the synchronizer output itself, so that they fall at
+  // the first edge of a reset as the interface requires.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cmd_save_done_valid <= 1'b0;
-      cmd_save_done_slot <= '0;
-      cmd_save_done_depth <= '0;
+      cmd_restore_done_valid <= 1'b0;
     end else begin
       cmd_save_done_valid <= save_done;
-      if (save_done) begin
-        cmd_save_done_slot <= save_done_slot;
-        cmd_save_done_depth <= save_done_depth;
-      end
+      cmd_restore_done_valid <= restore_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmd_restore_done_valid <= 1'b0;
+    if (!local_rst_n) begin
+      cmd_save_done_slot <= '0;
+      cmd_save_done_depth <= '0;
+    end else if (save_done) begin
+      cmd_save_done_slot <= save_done_slot;
+      cmd_save_done_depth <= save_done_depth;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
       cmd_restore_done_slot <= '0;
-    end else begin
-      cmd_restore_done_valid <= restore_done;
-      if (restore_done) begin
-        cmd_restore_done_slot <= restore_done_slot;
-      end
+    end else if (restore_done) begin
+      cmd_restore_done_slot <= restore_done_slot;
     end
   end
 

@@ -29,6 +29,9 @@ module rsu_fetch_tracker
 
   localparam logic [SLOTS-1:0] SLOT_ZERO = {{(SLOTS-1){1'b0}}, 1'b1};
 
+  logic                 local_rst_n;
+  logic                 ready_q;
+
   logic                 issue_valid_q;
   logic [SLOTS-1:0]     issue_hot_q;
   logic                 ret_valid_q;
@@ -52,18 +55,31 @@ module rsu_fetch_tracker
   logic                 accept;
   logic [EPOCH_W-1:0]   issue_epoch;
 
-  // Both ports take a transfer every cycle, so each ready is the reset synchronizer's flop alone.
-  assign issue_ready = rst_n_sync;
-  assign ret_ready = rst_n_sync;
+  // Delay the reset by one local register stage
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n_sync;
+  end
+
+  // Take a transfer on both ports every cycle once the local reset has released
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= 1'b1;
+    end
+  end
+
+  assign issue_ready = ready_q & rst_n_sync;
+  assign ret_ready = ready_q & rst_n_sync;
 
   // Register the ports with the slot predecoded to one-hot
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!local_rst_n) begin
       issue_valid_q <= 1'b0;
       ret_valid_q <= 1'b0;
     end else begin
-      issue_valid_q <= issue_valid;
-      ret_valid_q <= ret_valid;
+      issue_valid_q <= issue_valid & issue_ready;
+      ret_valid_q <= ret_valid & ret_ready;
     end
   end
 
@@ -97,7 +113,7 @@ module rsu_fetch_tracker
 
   // Update the slot table
   always_ff @(posedge clk) begin
-    if (!rst_n_sync) begin
+    if (!local_rst_n) begin
       pending <= '0;
       epoch_low <= '0;
       epoch_high <= '0;
@@ -113,20 +129,31 @@ module rsu_fetch_tracker
   assign issue_epoch[1] = |(issue_hot_q & epoch_high_next);
 
   // Register the epoch and the verdict
+  // The valid flops take the synchronizer output itself, so that they fall at
+  // the first edge of a reset as the interface requires.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       epoch_valid <= 1'b0;
-      epoch <= '0;
       verdict_valid <= 1'b0;
+    end else begin
+      epoch_valid <= issue_valid_q;
+      verdict_valid <= ret_valid_q;
+    end
+  end
+
+  // Hold the epoch and the verdict between responses
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      epoch <= '0;
       verdict_accept <= 1'b0;
       drop_pulse <= 1'b0;
     end else begin
-      epoch_valid <= issue_valid_q;
       if (issue_valid_q) begin
         epoch <= issue_epoch;
       end
-      verdict_valid <= ret_valid_q;
-      verdict_accept <= ret_valid_q & accept;
+      if (ret_valid_q) begin
+        verdict_accept <= accept;
+      end
       drop_pulse <= ret_valid_q & ~accept;
     end
   end

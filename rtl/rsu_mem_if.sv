@@ -31,6 +31,8 @@ module rsu_mem_if
   input  logic [LINE_ADDR_W-1:0]    read_addr,
   input  logic [TAG_W-1:0]          read_tag,
   output logic                      read_ready,
+  output logic                      read_sent,
+  output logic [TAG_W-1:0]          read_sent_tag,
 
   // Save completion
   output logic                      save_done,
@@ -58,6 +60,8 @@ module rsu_mem_if
   input  logic [LINE_W-1:0]         mem_rsp_data
 );
 
+  logic                      local_rst_n;
+
   logic [1:0]                queue_valid;
   logic [LINE_ADDR_W-1:0]    queue_addr [2];
   logic [TAG_W-1:0]          queue_tag [2];
@@ -71,6 +75,11 @@ module rsu_mem_if
 
   logic                      rsp_ready_q;
 
+  // Delay the reset by one local register stage
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
+
   // Read request queue
   // Two entries with a registered ready, so that the restore unit never waits on
   // the port's ready within a cycle.
@@ -78,7 +87,7 @@ module rsu_mem_if
   assign queue_push = read_valid & read_ready;
 
   always_ff @(posedge request_clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       queue_valid <= '0;
     end else begin
       case ({queue_push, queue_pop})
@@ -113,19 +122,29 @@ module rsu_mem_if
   assign beat_pop = port_load & !record_valid & beat_valid;
   assign queue_pop = port_load & !record_valid & !beat_valid & queue_valid[0];
 
+  // The valid flop takes the synchronizer output itself, so that it falls at the
+  // first edge of a reset as the interface requires.
   always_ff @(posedge request_clk) begin
     if (!rst_n) begin
       mem_req_valid <= 1'b0;
-      mem_req_write <= 1'b0;
-      mem_req_tag <= '0;
-      mem_req_strb <= '0;
-      port_last <= 1'b0;
     end else if (port_load) begin
       mem_req_valid <= record_valid | beat_valid | queue_valid[0];
+    end
+  end
+
+  always_ff @(posedge request_clk) begin
+    if (!local_rst_n) begin
+      port_last <= 1'b0;
+    end else if (port_load) begin
+      port_last <= record_valid ? record_last : beat_valid & beat_last;
+    end
+  end
+
+  always_ff @(posedge request_clk) begin
+    if (port_load) begin
       mem_req_write <= record_valid | beat_valid;
       mem_req_tag <= (record_valid | beat_valid) ? '0 : queue_tag[0];
       mem_req_strb <= record_valid ? '1 : (beat_valid ? beat_strb : '0);
-      port_last <= record_valid ? record_last : beat_valid & beat_last;
     end
   end
 
@@ -148,12 +167,27 @@ module rsu_mem_if
   assign save_done_slot = port_slot;
   assign save_done_depth = port_depth;
 
+  // Report each read taken at the port, one cycle later
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      read_sent <= 1'b0;
+    end else begin
+      read_sent <= mem_req_valid & mem_req_ready & !mem_req_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mem_req_valid && mem_req_ready && !mem_req_write) begin
+      read_sent_tag <= mem_req_tag;
+    end
+  end
+
   // Return port register
   assign mem_rsp_ready = rsp_ready_q & rst_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rsp_ready_q <= 1'b1;
+    if (!local_rst_n) begin
+      rsp_ready_q <= 1'b0;
       return_valid <= 1'b0;
     end else begin
       rsp_ready_q <= 1'b1;

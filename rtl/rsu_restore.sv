@@ -8,6 +8,7 @@ module rsu_restore
   parameter int REGISTER_STAGES = 3
 ) (
   input  logic                      clk,
+  input  logic                      core_clk,
   input  logic                      rst_n,
 
   // Restore dispatch
@@ -29,6 +30,8 @@ module rsu_restore
   output logic [LINE_ADDR_W-1:0]    read_addr,
   output logic [TAG_W-1:0]          read_tag,
   input  logic                      read_ready,
+  input  logic                      read_sent,
+  input  logic [TAG_W-1:0]          read_sent_tag,
 
   // Read returns
   input  logic                      return_valid,
@@ -64,14 +67,18 @@ module rsu_restore
     $error("restore contexts do not fit the read tag");
   end
 
+  logic                      local_rst_n;
+
   // Context state
   logic [LINE_ADDR_W-1:0]    context_record_addr [CONTEXTS];
   logic [LINE_ADDR_W-1:0]    context_stack_line [CONTEXTS];
+  logic [LINE_ADDR_W-1:0]    context_stack_next [CONTEXTS];
   logic [3:0]                context_offset [CONTEXTS];
   logic [COUNT_W-1:0]        context_count [CONTEXTS];
   logic [SPILL_W-1:0]        context_spill [CONTEXTS];
   logic [2:0]                context_todo [CONTEXTS];
   logic [2:0]                context_wait [CONTEXTS];
+  logic [2:0]                context_sent [CONTEXTS];
   logic [LINE_W-1:0]         context_record [CONTEXTS];
   logic [WORD_W-1:0]         context_stack [CONTEXTS];
   logic [CONTEXTS-1:0]       context_valid_next;
@@ -81,7 +88,9 @@ module rsu_restore
   logic [POINTER_W-1:0]      allocate_index;
   logic [COUNT_W-1:0]        ring_count;
   logic [DEPTH_W-1:0]        spill_depth;
+  logic [DEPTH_W:0]          next_offset;
   logic [WORD_ADDR_W-1:0]    first_word;
+  logic [LINE_ADDR_W-1:0]    next_line;
   logic [4:0]                end_word;
   logic [2:0]                reads_needed;
 
@@ -92,6 +101,9 @@ module rsu_restore
   logic [POINTER_W:0]        order_count;
   logic [POINTER_W-1:0]      head;
   logic [2:0]                head_todo;
+  logic [LINE_ADDR_W-1:0]    head_record_addr;
+  logic [LINE_ADDR_W-1:0]    head_stack_line;
+  logic [LINE_ADDR_W-1:0]    head_stack_next;
   logic [2:0]                pick;
   logic                      issue;
   logic                      head_finished;
@@ -116,7 +128,18 @@ module rsu_restore
   logic                      writeback_ack;
   logic [CONTEXTS-1:0]       candidate;
   logic [POINTER_W-1:0]      candidate_index;
+  logic [1:0]                candidate_bank;
   logic [CONTEXTS-1:0]       release_mask;
+  logic [SLOT_W-1:0]         writeback_slot;
+  logic [LINE_W-1:0]         writeback_record;
+  logic [WORD_W-1:0]         writeback_stack;
+  logic [COUNT_W-1:0]        writeback_count;
+  logic [SPILL_W-1:0]        writeback_spill;
+
+  // Delay the reset by one local register stage on the ungated clock
+  always_ff @(posedge core_clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // Allocate the lowest free context
   always_comb begin
@@ -133,9 +156,13 @@ module rsu_restore
   assign context_free = !(&context_valid);
 
   // Find the ring and the stack lines of depth d
+  // Both line addresses are formed here, so that no adder sits between the
+  // issue order and the request queue. The second line starts 16 words on.
   assign ring_count = (dispatch_depth >= DEPTH_W'(RING_SIZE)) ? COUNT_W'(RING_SIZE) : COUNT_W'(dispatch_depth);
   assign spill_depth = dispatch_depth - DEPTH_W'(ring_count);
+  assign next_offset = (DEPTH_W+1)'(spill_depth) + (DEPTH_W+1)'(LINE_WORDS);
   assign first_word = dispatch_stack_base + WORD_ADDR_W'(spill_depth);
+  assign next_line = LINE_ADDR_W'((dispatch_stack_base + WORD_ADDR_W'(next_offset)) >> 4);
   assign end_word = {1'b0, first_word[3:0]} + 5'(ring_count);
   assign reads_needed = {(ring_count != '0) && (end_word > 5'd16), ring_count != '0, 1'b1};
 
@@ -146,7 +173,7 @@ module rsu_restore
   assign context_busy_next = |context_valid_next;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       context_valid <= '0;
     end else begin
       context_valid <= context_valid_next;
@@ -156,14 +183,18 @@ module rsu_restore
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
     logic load;
     logic issued_here;
+    logic sent_here;
     logic returned_here;
     logic [2:0] issued_mask;
+    logic [2:0] sent_mask;
     logic [2:0] returned_mask;
 
     assign load = dispatch_restore & allocate[i];
     assign issued_here = issue & (head == POINTER_W'(i));
     assign returned_here = return_match & (return_context == CONTEXT_W'(i));
+    assign sent_here = read_sent & (read_sent_tag[TAG_W-1:2] == CONTEXT_W'(i));
     assign issued_mask = issued_here ? pick : '0;
+    assign sent_mask = sent_here ? (3'(1) << read_sent_tag[1:0]) : '0;
     assign returned_mask = returned_here ? return_mask : '0;
     assign completes_now[i] = returned_here & (context_todo[i] == '0) & ((context_wait[i] & ~return_mask) == '0);
 
@@ -172,6 +203,7 @@ module rsu_restore
         context_slot[i] <= dispatch_slot;
         context_record_addr[i] <= dispatch_record_addr;
         context_stack_line[i] <= first_word[WORD_ADDR_W-1:4];
+        context_stack_next[i] <= next_line;
         context_offset[i] <= first_word[3:0];
         context_count[i] <= ring_count;
         context_spill[i] <= SPILL_W'(spill_depth);
@@ -179,15 +211,18 @@ module rsu_restore
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!local_rst_n) begin
         context_todo[i] <= '0;
         context_wait[i] <= '0;
+        context_sent[i] <= '0;
       end else if (load) begin
         context_todo[i] <= reads_needed;
         context_wait[i] <= '0;
+        context_sent[i] <= '0;
       end else begin
         context_todo[i] <= context_todo[i] & ~issued_mask;
         context_wait[i] <= (context_wait[i] | issued_mask) & ~returned_mask;
+        context_sent[i] <= (context_sent[i] | sent_mask) & ~returned_mask;
       end
     end
 
@@ -214,7 +249,7 @@ module rsu_restore
 
   // Issue the reads of one restore back to back, record line first
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       order_write <= '0;
       order_read <= '0;
       order_count <= '0;
@@ -229,14 +264,41 @@ module rsu_restore
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dispatch_restore) begin
-      order[order_write] <= allocate_index;
+  for (genvar i = 0; i < CONTEXTS; i++) begin : g_order
+    always_ff @(posedge clk) begin
+      if (dispatch_restore && order_write == POINTER_W'(i)) begin
+        order[i] <= allocate_index;
+      end
     end
   end
 
-  assign head = order[order_read];
-  assign head_todo = context_todo[head];
+  // Select the head context
+  // Each select compares its index with every context, so that an index past
+  // the last context reads nothing instead of an undefined element.
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (order_read == POINTER_W'(i)) begin
+        head = order[i];
+      end
+    end
+  end
+
+  always_comb begin
+    head_todo = '0;
+    head_record_addr = '0;
+    head_stack_line = '0;
+    head_stack_next = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (head == POINTER_W'(i)) begin
+        head_todo = context_todo[i];
+        head_record_addr = context_record_addr[i];
+        head_stack_line = context_stack_line[i];
+        head_stack_next = context_stack_next[i];
+      end
+    end
+  end
+
   assign pick = head_todo & ~(head_todo - 3'd1);
   assign credit_ok = (credits != '0) | return_match;
   assign read_valid = (order_count != '0) & credit_ok;
@@ -245,19 +307,19 @@ module rsu_restore
 
   always_comb begin
     read_tag = {CONTEXT_W'(head), 2'd0};
-    read_addr = context_record_addr[head];
+    read_addr = head_record_addr;
     if (pick[1]) begin
       read_tag = {CONTEXT_W'(head), 2'd1};
-      read_addr = context_stack_line[head];
+      read_addr = head_stack_line;
     end else if (pick[2]) begin
       read_tag = {CONTEXT_W'(head), 2'd2};
-      read_addr = context_stack_line[head] + 1'b1;
+      read_addr = head_stack_next;
     end
   end
 
   // Count line credits
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       credits <= CREDIT_W'(CREDITS);
     end else begin
       credits <= credits - CREDIT_W'(issue) + CREDIT_W'(return_match);
@@ -265,6 +327,8 @@ module rsu_restore
   end
 
   // Match returns against outstanding reads
+  // A read counts as outstanding only once the port has taken it, so that a
+  // stray return with the tag of a read still queued in the unit is dropped.
   assign return_context = return_tag[TAG_W-1:2];
   assign return_line = return_tag[1:0];
   assign return_mask = 3'(1) << return_line;
@@ -274,7 +338,7 @@ module rsu_restore
     return_offset = '0;
     for (int i = 0; i < CONTEXTS; i++) begin
       if (return_context == CONTEXT_W'(i)) begin
-        return_match = return_valid & context_valid[i] & (return_line != 2'd3) & |(context_wait[i] & return_mask);
+        return_match = return_valid & context_valid[i] & (return_line != 2'd3) & |(context_sent[i] & return_mask);
         return_offset = context_offset[i];
       end
     end
@@ -301,9 +365,11 @@ module rsu_restore
 
   always_comb begin
     candidate_index = '0;
+    candidate_bank = '0;
     for (int i = CONTEXTS - 1; i >= 0; i--) begin
       if (candidate[i]) begin
         candidate_index = POINTER_W'(i);
+        candidate_bank = context_slot[i][1:0];
       end
     end
   end
@@ -311,12 +377,12 @@ module rsu_restore
   assign writeback_ack = writeback_valid & |(rest_ack & writeback_bank);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       writeback_valid <= 1'b0;
       writeback_bank <= '0;
     end else if (!writeback_valid || writeback_ack) begin
       writeback_valid <= |candidate;
-      writeback_bank <= (|candidate) ? (BANKS'(1) << context_slot[candidate_index][1:0]) : '0;
+      writeback_bank <= (|candidate) ? (BANKS'(1) << candidate_bank) : '0;
     end
   end
 
@@ -326,22 +392,40 @@ module rsu_restore
     end
   end
 
+  // Select the context being written back
+  always_comb begin
+    writeback_slot = '0;
+    writeback_record = '0;
+    writeback_stack = '0;
+    writeback_count = '0;
+    writeback_spill = '0;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      if (writeback_context == POINTER_W'(i)) begin
+        writeback_slot = context_slot[i];
+        writeback_record = context_record[i];
+        writeback_stack = context_stack[i];
+        writeback_count = context_count[i];
+        writeback_spill = context_spill[i];
+      end
+    end
+  end
+
   assign rest_req = writeback_bank;
-  assign rest_row = context_slot[writeback_context][7:2];
-  assign rest_ray = context_record[writeback_context][WORD_W-1:0];
-  assign rest_stack = context_stack[writeback_context];
-  assign rest_count = context_count[writeback_context];
-  assign rest_spill = context_spill[writeback_context];
+  assign rest_row = writeback_slot[7:2];
+  assign rest_ray = writeback_record[WORD_W-1:0];
+  assign rest_stack = writeback_stack;
+  assign rest_count = writeback_count;
+  assign rest_spill = writeback_spill;
 
   // Show the normalized ring in the state word
   always_comb begin
-    rest_state = context_record[writeback_context][LINE_W-1:WORD_W];
-    rest_state[SW_SPILL_LSB +: SPILL_W] = context_spill[writeback_context];
+    rest_state = writeback_record[LINE_W-1:WORD_W];
+    rest_state[SW_SPILL_LSB +: SPILL_W] = writeback_spill;
     rest_state[SW_HEAD_LSB +: HEAD_W] = '0;
-    rest_state[SW_COUNT_LSB +: COUNT_W] = context_count[writeback_context];
+    rest_state[SW_COUNT_LSB +: COUNT_W] = writeback_count;
   end
 
   assign restore_done = writeback_ack;
-  assign restore_done_slot = context_slot[writeback_context];
+  assign restore_done_slot = writeback_slot;
 
 endmodule

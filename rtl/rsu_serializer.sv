@@ -4,6 +4,7 @@ module rsu_serializer
   import rsu_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      core_clk,
   input  logic                      rst_n,
 
   // Save dispatch
@@ -46,6 +47,8 @@ module rsu_serializer
   localparam int TICKETS = 2;
   localparam int RECORDS = 3;
 
+  logic                      local_rst_n;
+
   logic [SLOT_W-1:0]         ticket_slot [TICKETS];
   logic [LINE_ADDR_W-1:0]    ticket_record_addr [TICKETS];
   logic [WORD_ADDR_W-1:0]    ticket_stack_base [TICKETS];
@@ -66,11 +69,16 @@ module rsu_serializer
   logic [1:0]                write_pointer;
   logic [1:0]                read_pointer;
 
+  // Delay the reset by one local register stage on the ungated clock
+  always_ff @(posedge core_clk) begin
+    local_rst_n <= rst_n;
+  end
+
   assign snapshot = |save_rvalid;
 
   // Queue the save's addresses until its snapshot
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       ticket_write <= 1'b0;
       ticket_read <= 1'b0;
     end else begin
@@ -125,7 +133,7 @@ module rsu_serializer
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       entry_valid <= '0;
@@ -159,11 +167,25 @@ module rsu_serializer
   end
 
   // Queue head toward the request port
-  assign record_valid = entry_valid[read_pointer];
-  assign record_line = entry_line[read_pointer];
-  assign record_addr = entry_addr[read_pointer];
-  assign record_last = entry_last[read_pointer];
-  assign record_slot = entry_slot[read_pointer];
-  assign record_depth = entry_depth[read_pointer];
+  // The select compares the pointer with each entry, so that the pointer value
+  // past the last entry reads nothing instead of an undefined element.
+  always_comb begin
+    record_valid = 1'b0;
+    record_line = '0;
+    record_addr = '0;
+    record_last = 1'b0;
+    record_slot = '0;
+    record_depth = '0;
+    for (int i = 0; i < RECORDS; i++) begin
+      if (read_pointer == 2'(i)) begin
+        record_valid = entry_valid[i];
+        record_line = entry_line[i];
+        record_addr = entry_addr[i];
+        record_last = entry_last[i];
+        record_slot = entry_slot[i];
+        record_depth = entry_depth[i];
+      end
+    end
+  end
 
 endmodule

@@ -4,6 +4,7 @@ module rsu_stack_merger
   import rsu_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      core_clk,
   input  logic                      rst_n,
 
   // Selected snapshot of a save with a non-empty ring
@@ -30,6 +31,8 @@ module rsu_stack_merger
   localparam int ENTRIES = 3;
   localparam int LINE_WORDS = LINE_W / ENTRY_W;
 
+  logic                      local_rst_n;
+
   logic [WORD_W-1:0]         rotated;
   logic [WORD_ADDR_W-1:0]    first_word;
   logic [4:0]                end_word;
@@ -46,13 +49,21 @@ module rsu_stack_merger
   logic [1:0]                read_pointer;
   logic                      second_beat;
 
+  logic                      head_valid;
   logic [WORD_W-1:0]         head_ring;
   logic [3:0]                head_offset;
   logic [COUNT_W-1:0]        head_count;
+  logic [LINE_ADDR_W-1:0]    head_line;
+  logic                      head_two;
   logic [2*LINE_W-1:0]       window_data;
   logic [2*LINE_WORDS-1:0]   window_mask;
   logic [LINE_WORDS-1:0]     word_strobe;
   logic                      entry_done;
+
+  // Delay the reset by one local register stage on the ungated clock
+  always_ff @(posedge core_clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // Rotate the ring so that the oldest entry comes first
   always_comb begin
@@ -66,7 +77,7 @@ module rsu_stack_merger
   assign end_word = {1'b0, first_word[3:0]} + 5'(snap_count);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       second_beat <= 1'b0;
@@ -105,11 +116,33 @@ module rsu_stack_merger
     end
   end
 
-  // Shift the head entry into a two-line window
-  assign head_ring = entry_ring[read_pointer];
-  assign head_offset = entry_offset[read_pointer];
-  assign head_count = entry_count[read_pointer];
+  // Select the head entry
+  // The select compares the pointer with each entry, so that the pointer value
+  // past the last entry reads nothing instead of an undefined element.
+  always_comb begin
+    head_valid = 1'b0;
+    head_ring = '0;
+    head_offset = '0;
+    head_count = '0;
+    head_line = '0;
+    head_two = 1'b0;
+    beat_slot = '0;
+    beat_depth = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (read_pointer == 2'(i)) begin
+        head_valid = entry_valid[i];
+        head_ring = entry_ring[i];
+        head_offset = entry_offset[i];
+        head_count = entry_count[i];
+        head_line = entry_line[i];
+        head_two = entry_two[i];
+        beat_slot = entry_slot[i];
+        beat_depth = entry_depth[i];
+      end
+    end
+  end
 
+  // Shift the head entry into a two-line window
   always_comb begin
     window_data = (2*LINE_W)'(head_ring) << (ENTRY_W * head_offset);
     window_mask = ((2*LINE_WORDS)'(1) << head_count) - 1'b1;
@@ -126,11 +159,9 @@ module rsu_stack_merger
     end
   end
 
-  assign beat_valid = entry_valid[read_pointer];
-  assign beat_addr = entry_line[read_pointer] + LINE_ADDR_W'(second_beat);
-  assign beat_last = second_beat | !entry_two[read_pointer];
-  assign beat_slot = entry_slot[read_pointer];
-  assign beat_depth = entry_depth[read_pointer];
+  assign beat_valid = head_valid;
+  assign beat_addr = head_line + LINE_ADDR_W'(second_beat);
+  assign beat_last = second_beat | !head_two;
   assign entry_done = beat_pop & beat_last;
 
 endmodule
