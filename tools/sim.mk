@@ -1,7 +1,7 @@
 # Simulator invocations of the project's own checks
 
 CHECK_DIR ?= build/checks
-SIM_MODELS := tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_L.sv
+SIM_MODELS := tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/models/AO21x1_ASAP7_75t_L.sv
 MACRO_MODEL := tb/models/fakeram7_64x256.sv
 FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 XPROP_NETLIST ?= $(FINAL_NETLIST)
