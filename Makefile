@@ -63,3 +63,16 @@ images: $(PLACE_DEF)
 	  openroad -threads $(THREADS) -gui -exit -no_splash flow/images.tcl > $(FLOW_DIR)/images.log 2>&1
 	python3 flow/shrink_png.py $(FLOW_DIR)/placement_full.png $(IMAGE_DIR)/placement.png 2
 	@ls -l $(IMAGE_DIR)/placement.png $(IMAGE_DIR)/placement_density.png
+
+# Whole sign-off: rebuild every stage to GDS, run the sign-off command, then the
+# project's own checks of what it does not measure. Every step runs, and the
+# target fails if any of them fails.
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	signoff run signoff/chebec_rsu.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in check-scan-shift check-xprop check-targets b0-exposure; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status

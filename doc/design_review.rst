@@ -3,10 +3,11 @@ Chebec-RSU design review
 
 The plan was reviewed before design work for faults in normal operation, at its
 limits, in errors and mode changes, and against its budgets. A second review
-worked further cases through it, and the protocol models added one more. Each row
-gives the failing case, its severity, the change made (or why none was) and the
-test or run that covers it. Bench runs are named as in the specification section
-"Verification".
+worked further cases through it, and the protocol models added one more. The rows
+from F1 on were not found by a review of the plan. They come from runs of the flow
+during design work, and each changed the architecture. Each row gives the failing
+case, its severity, the change made (or why none was) and the test or run that
+covers it. Bench runs are named as in the specification section "Verification".
 
 .. list-table::
    :header-rows: 1
@@ -40,16 +41,17 @@ test or run that covers it. Bench runs are named as in the specification section
      - With four ray places, a three-read ray holds its place for about 15
        cycles, so rays came one per 3.75 to 4.25 cycles instead of three.
      - blocks a target
-     - Reads are counted in line credits (``3N + 2``) and contexts are sized
-       from a ray's stay (``ceil(1.5N)``).
+     - Reads are counted in line credits (``3N + 3``), and contexts are sized
+       from a ray's stay (``(21N + 11) / 12``), as the specification derives
+       them.
      - ``workload`` figure ``restore_cycles_per_ray``
    * - R4
      - Two saves in consecutive cycles, or restore reads at the port, pushed
        a record line past its sixth cycle.
      - blocks a target
-     - The request port is scheduled at dispatch, and a save is accepted only
-       when its record line gets its edge. Lines go ahead of stack beats and
-       restore reads.
+     - Saves are dispatched at least three cycles apart and only when no bank
+       owes a snapshot, so every record line finds the port. Lines go ahead of
+       stack beats and restore reads.
      - ``workload`` figure ``save_first_line_cycles``
    * - R5
      - A restore with no save active queued its reads behind the save
@@ -79,7 +81,7 @@ test or run that covers it. Bench runs are named as in the specification section
      - blocks B0 sign-off
      - Every A0 full pass counts the B0 exposure, which must stay at or below
        1,000, and A0's repair margins are set from it.
-     - B0 exposure script on each A0 full pass, recorded in runs/
+     - B0 exposure script on each A0 full pass, recorded with the runs
    * - R9
      - The west strip would have run at about 55% flops and 74% cells with
        the tracker, against under 30% in the word channel.
@@ -137,3 +139,34 @@ test or run that covers it. Bench runs are named as in the specification section
      - blocks sign-off
      - A ray ends, and its slot is cleared, only after its fetch has returned.
      - ``fetch``, ``make model``
+   * - F1
+     - First full-size placement: the path from command dispatch into a
+       bank's ring flops missed setup by 48.7 ps, with the slot compare,
+       dispatch and the 64-row fan-out in one cycle and 130 ps of wire.
+     - blocks sign-off
+     - Each bank registers the dispatched save and reads the rows in the next
+       cycle, so no path runs from the command front end into the ring flops
+       or the macro pins. The first record line moves from E4 to E5, within
+       the limit of 6.
+     - run record "First full-size placement"; ``workload`` figures
+       ``save_first_line_cycles`` (5) and ``full_save_cycles`` (773)
+   * - F2
+     - First full-size placement: one reset synchronizer output drove about
+       18,000 synchronous resets across the die, among the worst paths.
+     - blocks sign-off
+     - The core reset reaches each unit through a register stage of its own.
+       Ready flops reset to 0 and rise one edge after their unit leaves reset,
+       so the ``clk`` ports first transfer at the fifth edge after ``rst_n``
+       rises. Ready gates, valid flops and coarse gate enables still take the
+       synchronizer output, so no port accepts a transfer in reset.
+     - ``reset_core`` with an access at the fifth edge, four-state
+       simulation script, placement run
+   * - F3
+     - First full-size placement: the core sized from the synthesized area
+       placed at 58% utilization against 48%, because the scan swap and the
+       slew buffers of the wide buses came after synthesis, and the ``clk``
+       scan chains held 939 flops against about 800.
+     - blocks sign-off
+     - The core is sized for 1.7 times the synthesized cell area, and the
+       block has 24 chains, about 775 flops on each ``clk`` chain.
+     - floorplan and scan check in CI, run record "First global route"

@@ -1,8 +1,11 @@
 Chebec-RSU integration notes
 ============================
 
-``chebec_rsu`` is one hard block for each ray core, 195 x 290 um, with twelve
-``fakeram7_64x256`` macros inside and signal routing up to M7. This page lists
+``chebec_rsu`` is one hard block for each ray core, with twelve
+``fakeram7_64x256`` macros inside and signal routing up to M7. Its outline is 1.5
+times taller than wide and is fixed at RTL freeze. The first global route run used
+225.6 x 339.1 um, and the specification section "Floorplan" gives how the outline
+is derived and that the floorplan is under rework. This page lists
 what you need to place it in the ray core. The ports and the protocol are given
 in the Chebec-RSU interface, and the structure in the Chebec-RSU specification.
 
@@ -27,11 +30,16 @@ Clocks and resets
    * - ``rst_n``
      - asynchronous assert
      - bypassed by ``scan_mode``
-     - released in the block through two flops on ``clk``
+     - released in the block through two flops on ``clk``, then a register
+       stage in each unit
    * - ``apb_presetn``
      - asynchronous assert
      - bypassed by ``scan_mode``
      - released in the block through two flops on ``apb_pclk``
+
+The ``clk`` ports first transfer at the fifth rising edge of ``clk`` after
+``rst_n`` rises, and the APB port in the first ``apb_pclk`` cycle after its
+synchronizer releases. Every ready output falls as soon as its reset is asserted.
 
 Drive ``rst_n`` together with the reset of the traversal pipeline and of the
 crossbar port that serves the block, because the block expects no transfer from
@@ -60,6 +68,10 @@ Pins
 
 Every port is registered at the block edge, within 30 ps of the mean clock
 arrival. Supply pins are on M7 straps.
+
+The block has 24 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 22 hold
+the ``clk`` flops, about 775 each, and chain 23 the roughly 142 ``apb_pclk``
+flops. In ``shift`` both clocks run at 100 MHz, so a load takes about 7.8 us.
 
 Budgets
 -------

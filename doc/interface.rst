@@ -326,9 +326,9 @@ return are each taken one a cycle. For an issue or return accepted at E0, the
 tracker updates at E1, and the epoch or verdict is shown in cycle 2, in request
 order. The verdict is therefore in the cycle after the return's port register.
 
-A save or restore command updates the tracker at the edge that ends its dispatch
-cycle, which is E1 for a command accepted at E0 that does not wait (see Command
-rules). It clears the slot's pending bit and advances its epoch by one (mod 4).
+A save or restore command accepted at E0 updates the tracker at E1, whether it
+then waits in the command port register or not (see Command rules). It clears the
+slot's pending bit and advances its epoch by one (mod 4).
 Where an issue, a return and a command name one slot at one update, they act in
 this order:
 
@@ -344,7 +344,7 @@ The environment must keep these rules:
   restore and has not had its verdict. Late fetches from before that save or
   restore do not count.
 * A return is accepted no later than the edge at which the fourth save or restore
-  of its slot after the issue is dispatched. A command at the issue's own update is
+  of its slot after the issue is accepted. A command at the issue's own update is
   ordered before the issue and does not count. A later return could meet a reused
   epoch and be accepted.
 * A ray does not end, and its slot is not cleared, while its node fetch is in

@@ -6,8 +6,9 @@ of 256 traversal slots in four banks, serves the traversal pipeline's word and
 stack accesses, and saves rays to memory or restores them on command from the
 warp scheduler. A fetch-order tracker tells the traversal pipeline which node
 fetch returns still belong to the ray in their slot. The unit is one flat level,
-``chebec_rsu``, in ASAP7 at 1.06 GHz (943 ps), with about 48,000 standard cells
-and twelve ``fakeram7_64x256`` macros.
+``chebec_rsu``, in ASAP7 at 1.06 GHz (943 ps), with twelve ``fakeram7_64x256``
+macros. It was planned at about 48,000 standard cells, and the section "Sizes"
+gives what synthesis makes of it.
 
 Everything that you see at the ports and registers is specified in the Chebec-RSU
 interface: ports, the state word's bit layout, the push/pop table, the collision
@@ -26,18 +27,18 @@ Units
      - Contents
    * - Bank (four)
      - ``rsu_bank``
-     - three macro wrappers, port registers, arbitration, stack
-       read-modify-write, ring and spill flops, forwarding register, read
-       registers
+     - three macro wrappers, port registers, save request register,
+       arbitration, stack read-modify-write, ring and spill flops, forwarding
+       register, read registers
    * - Fetch-order tracker
      - ``rsu_fetch_tracker``
      - pending bit and 2-bit epoch for each slot, verdicts
    * - Command front end
      - ``rsu_cmd``
-     - command port register, dispatch, request port schedule, completions
+     - command port register, dispatch, save spacing, completions
    * - Serializer
      - ``rsu_serializer``
-     - four-way bank select, 512-bit record line
+     - four-way bank select, record line queue
    * - Stack merger
      - ``rsu_stack_merger``
      - ring rotation, alignment to the spill offset, byte strobes
@@ -46,7 +47,7 @@ Units
      - read requests, line credits, tags, restore contexts, slot write-back
    * - Memory interface
      - ``rsu_mem_if``
-     - request queue and port register, return port register
+     - read queue, request port register, return port register
    * - Configuration
      - ``rsu_apb_regs``
      - APB registers and the two handshake crossings
@@ -113,16 +114,20 @@ that rest on it are estimates.
      - 3 mW at full rate
 
 Each macro serves one access a cycle, in this priority: the write of a started
-push, save reads, restore write-backs, then new traversal requests. A push reads
-and writes its stack row in two consecutive cycles as a locked pair, and the ring
-flops change with the write. The bank keeps the last stack row that it wrote in a
-forwarding register, so a push or pop on the same slot in the next cycle reads the
-register instead of the macro. A restore write-back to a row that the forwarding
-register holds clears the register.
+push, traversal requests accepted before an open save's command, the save read,
+restore write-backs, then newer traversal requests. A push reads and writes its
+stack row in two consecutive cycles as a locked pair, and the ring flops change
+with the write. The bank keeps the last stack row that it wrote in a forwarding
+register, so a push or pop on the same slot in the next cycle reads the register
+instead of the macro. A restore write-back to a row that the forwarding register
+holds clears the register.
 
 A save samples the stack row, the ray and state rows and the slot's counters in
-one cycle. From the cycle after the save command's accepting edge until that
-sample, the bank's push/pop ready is low, so no push is half inside a record.
+one cycle. The bank counts the saves claimed at each accepting edge, and every
+traversal request carries the number of saves open when it was accepted, so a
+request accepted at or after the save command's edge waits for the save's read.
+From the cycle after that edge until the sample, the bank's push/pop ready is
+low, so no push is half inside a record.
 
 Save path
 ---------
@@ -137,31 +142,36 @@ accepted at E0 runs as follows:
    * - Cycle
      - Work
    * - 1
-     - command port register, dispatch, request port reservation, tracker update
-       at E1, bank request
+     - command port register, dispatch, tracker update at E1; the bank
+       registers the save request at E1
    * - 2
-     - macro read of the three rows and counter sample, or a cycle later when a
-       started push holds the stack macro
+     - macro read of the three rows and sample of the slot's counters at E2
    * - 3
-     - bank read register, four-way bank select
+     - macro outputs and sampled counters (the bank's read registers),
+       four-way bank select; record line register loaded at E3
    * - 4
-     - record line register and stack merge
+     - record line at the head of the serializer's queue; request port
+       register loaded at E4
    * - 5
-     - record line register holds, unless the macro read was a cycle late
-   * - 6
-     - request port register; the record line is taken at E6
+     - record line at the port, taken at E5
 
-Every record line leaves at E6, so the port schedule never depends on the bank.
-The spare cycle covers a save read that waits one cycle behind a push's write.
+The bank registers the save so that no path runs from the command front end into
+the ring flops or the macro pins. The read in cycle 2 comes later only when the
+write of a started push, or a traversal request accepted before the save
+command's edge, still holds the macros, and the record line is then later by as
+many cycles. The limit on the first record line is 6 cycles with
+``mem_req_ready`` high, and the bench's worst case over the workload is 5.
 
-The request port carries one beat a cycle. The command front end schedules it at
-dispatch: a save reserves the port for its record line at its E6 and for its one
-or two stack beats after it, and ``cmd_ready`` stays low while the next
-save's record line could not get its cycle. Record lines go ahead of stack beats,
-and both ahead of restore reads, which take the free cycles. A slot needs at most
-three beats, so a full save of 256 slots is 768 beats, the first taken at E6 and
-the last at E773, against the limit of 800 cycles. The serializer reads the next
-slot while the current slot's beats are sent.
+The request port carries one beat a cycle. The command front end dispatches saves
+at least three cycles apart, only when no bank still owes a snapshot and while
+fewer than three saves are in progress, and ``cmd_ready`` stays low until the next
+save can go. Record lines go ahead of stack beats, and both ahead of restore reads,
+which take the free cycles. A save's record line therefore always finds the port,
+and its one or two stack beats follow before the next save's line. A slot needs at
+most three beats, so a full save of 256 slots is at most 768 beats, one every
+cycle from the first line at E5. The bench measures 773 cycles from the first
+save's acceptance to the last completion, against the limit of 800. The
+serializer reads the next slot while the current slot's beats are sent.
 
 Restore path
 ------------
@@ -171,43 +181,53 @@ RESTORE_OUTSTANDING (``N``) sets the restore rate at ``N`` three-read rays per
 line a cycle, so a unit that needs three lines for a ray can restore at most one
 ray every three cycles, which is four rays per 12 cycles. A value of 5 or 6 would
 ask for 1.25 or 1.5 lines a cycle, which no port can carry, so the rate would miss
-its figure by design. This build uses ``N`` = 4, the value that brings the cell
-count nearest the planned 48,000; synthesis records the figure.
+its figure by design. This build uses ``N`` = 2, the value that brings the cell
+count nearest the planned 48,000 (run record "Synthesis sizing of the restore
+window"). The required rate is then one ray every 6 cycles, and the bench
+measures 5.25 cycles a ray (3.00 at ``N`` = 4).
 
-The restore unit counts its reads in lines, not in rays. A line is held from the
-cycle that its request enters the request port register until its return leaves
-the return port register, which is the 12-cycle latency plus one cycle for each
-register. To keep ``3N / 12`` lines a cycle in that 14-cycle loop it needs
-``3N + 2`` line credits, each with its own tag:
+The restore unit counts its reads in lines, not in rays. A line credit is taken
+when a read enters the unit's read queue and given back when its return is in
+the return port register. Between those points a line passes three stages of the
+unit's own (read queue, request port register, return port register), each
+holding at most one line, and the 12-cycle latency at the pins, where ``3N``
+lines give the rate. The unit therefore has ``3N + 3`` line credits.
+
+A restore context holds a ray from dispatch until a new command can take it,
+because it buffers the record line and assembles the stack row. For a three-read
+ray dispatched in cycle 1, the reads enter the read queue in cycles 2 to 4 and
+reach the pins two cycles later. The last line returns at E18, is in the return
+register in cycle 19, and the rows are written in cycle 20, which frees the
+context. A waiting command then sees ``cmd_ready`` in cycle 21 and is dispatched
+into the freed context in cycle 22. That is 21 cycles a ray, so one ray every
+``12 / N`` cycles needs ``ceil(21N / 12)`` contexts, written ``(21N + 11) / 12``
+in the RTL:
 
 .. list-table::
    :header-rows: 1
 
    * - ``N``
      - Rate (cycles a ray)
-     - Line credits and tags
+     - Line credits
      - Restore contexts
    * - 2
      - 6
-     - 8
-     - 3
+     - 9
+     - 4
    * - 3
      - 4
-     - 11
-     - 5
+     - 12
+     - 6
    * - 4
      - 3
-     - 14
-     - 6
+     - 15
+     - 7
 
-A restore context holds a ray from dispatch until its slot is written, because it
-buffers the record line and assembles the stack row. For a three-read ray, the
-reads enter the request port in cycles 2 to 4, the last line returns in cycle 16,
-it is in the return register in cycle 17, and the rows are written in cycle 18.
-At one ray every ``12 / N`` cycles, 18 cycles of stay need ``ceil(1.5N)``
-contexts. A write-back that loses its bank to a save read waits a cycle in its
-context, which lowers the rate only while saves run. The 5-bit tag is an index of
-the line credit, so tags 0 to ``3N + 1`` are used.
+A write-back that loses its bank to a save read waits a cycle in its context,
+which lowers the rate only while saves run. The 5-bit read tag is the context
+index in bits 4:2 and the line in bits 1:0 (0 the record line, 1 and 2 the stack
+lines), so up to eight contexts fit. A read counts as outstanding only once the
+port has taken it.
 
 A restore's record and stack lines may not be rewritten until its completion,
 because its reads can leave after a later save's writes (interface section
@@ -247,7 +267,7 @@ bypass is needed. If timing ever moved the select ahead of the port register, a
 bypass from the update at the same slot would be needed. A command updates the
 tracker at E1 once, even when it then waits in the command port register for its
 slot or for ``CTRL``. The tracker path has no stall: its ready outputs are low
-only in reset.
+only from a core reset until the tracker's ready flop rises after it.
 
 Besides the interface's rule on returns from before a core reset, the tracker
 relies on these rules of the traversal pipeline and the scheduler. The first two
@@ -329,11 +349,12 @@ Memory interface
 ----------------
 
 One request port carries record lines, stack beats and read requests, in that
-priority, through a request queue into the port register. The queue holds only
-what the schedule has already admitted, so it never fills. Reads are issued only
-against free line credits, which is why ``mem_rsp_ready`` can stay high. The
-return port register takes every return, and the restore unit routes the line
-to its context by tag.
+priority, into the request port register. Record lines wait in the serializer's
+three-entry queue and stack beats in the merger's, and reads in a two-entry read
+queue whose ready is registered, so that the restore unit never waits on the
+port's ready within a cycle. Reads are issued only against free line credits,
+which is why ``mem_rsp_ready`` can stay high. The return port register takes every
+return, and the restore unit routes the line to its context by tag.
 
 Configuration and crossings
 ---------------------------
@@ -371,10 +392,43 @@ Clocks, resets and modes
      - APB registers and their half of each crossing
 
 ``rst_n`` and ``apb_presetn`` are asserted asynchronously and released through
-``rsu_reset_sync`` in their own domains. Every other flop resets synchronously
-from the synchronizer output, because no ASAP7 scan flop has an asynchronous
-reset. Each ready output is the AND of its flop and the synchronizer output, so it
-falls with the reset.
+``rsu_reset_sync`` in their own domains. The synchronizers' flops are the only
+ones with an asynchronous reset. The synchronizer's scan bypass is one kit
+AND-OR cell (``AO21x1_ASAP7_75t_L``), instantiated so that synthesis cannot
+merge the bypass into other gates.
+
+In the ``clk`` domain the synchronizer output reaches each unit through a register
+stage of the unit's own, so that no single net drives the roughly 18,000
+synchronous resets. Only these stages, the ready gates, the port valid flops and
+the clock gate enables take the synchronizer output itself. Every other flop with
+a reset takes its unit's local reset and resets synchronously, because no ASAP7
+scan flop has an asynchronous reset. Data registers that are loaded before use
+have no reset.
+
+Each ready output is the AND of its ready flop and the synchronizer output, so it
+falls as soon as the reset is asserted. The ready flops reset to 0 and rise one
+edge after their unit leaves reset. Each valid output flop takes the synchronizer
+output directly, so it is low from the first edge after the reset is asserted. The
+release of ``rst_n`` then runs as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rising edge of ``clk`` after ``rst_n`` rises
+     - Event
+   * - 1
+     - first synchronizer flop released
+   * - 2
+     - synchronizer output rises
+   * - 3
+     - every unit's local reset releases
+   * - 4
+     - ready flops rise
+   * - 5
+     - first transfer on a ``clk`` port
+
+The APB domain has no local stage. The ``apb_pready`` flop resets to 1, and the
+APB port can transfer in the first cycle after its synchronizer releases.
 
 A reset of one domain alone does the following.
 
@@ -396,27 +450,28 @@ A reset of one domain alone does the following.
        the status request waits for the APB side to leave reset
 
 The traversal pipeline and the crossbar port are reset with ``rst_n``, so the unit
-sees no transfer from before a core reset after it. Every port can transfer in
-the first cycle after its synchronizer releases.
+sees no transfer from before a core reset after it.
 
 In ``shift`` mode ``scan_mode`` bypasses the reset synchronizers and ``scan_en``
-drives every clock gate's test enable. Scan is full. About 16,000 flops are
-stitched into 20 chains by location after the first global placement: chains 0
-to 18 hold the ``clk`` flops, about 830 each, and chain 19 the roughly 150
-``apb_pclk`` flops. A load then takes about 830 shift cycles, 8.3 us at 100 MHz.
+drives every clock gate's test enable. Scan is full. The flops are stitched into
+24 chains by location after the first global placement: chains 0 to 22 hold the
+``clk`` flops, about 775 each, and chain 23 the roughly 142 ``apb_pclk`` flops. A
+load then takes about 775 shift cycles, about 7.8 us at 100 MHz.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Coarse gates sit at the roots of three subtrees: the save subtree (serializer and
-merger), the restore subtree (contexts and credits) and the request subtree
-(request queue and port register), which is enabled by either activity. Their
-enables come from activity flops that are set at the accepting edge of a command,
-one cycle before the first gated load, and clear when the subtree holds no work.
-Each coarse gate is also open while its domain's reset is asserted, so that the
-flops behind it see the reset. Synthesis infers fine gates on every register bank
-with an enable, and port registers load only on valid. Idle power (clocks
-running, no traffic) must stay at 15% of full load or below.
+Coarse gates sit at the roots of three subtrees: the save subtree (serializer
+and merger), the restore subtree (contexts and credits) and the request subtree
+(read queue and request port register), which is enabled by either activity.
+Their enables come from activity flops that are set at the accepting edge of a
+command, one cycle before the first gated load, and clear when the subtree holds
+no work. Each coarse gate is also open while the synchronizer output is low. The
+flops behind it take their unit's local reset one edge later, and they still see
+at least one reset edge through the open gate, however short the reset.
+Synthesis infers fine gates on every register bank with an enable, and port
+registers load only on valid. Idle power (clocks running, no traffic) must stay
+at 15% of full load or below.
 
 Macro clock
 ~~~~~~~~~~~
@@ -429,13 +484,49 @@ offset is about 85 ps at SS. Every macro input path loses those 85 ps, and every
 macro read path gains them. The tree builder must keep the offset and never
 balance the macro pins with the registers.
 
+Sizes
+-----
+
+Synthesis of the RTL at ``N`` = 2 gives about 62,000 cells, the twelve macros
+included, with 18,211 flops, against the planned 48,000 cells and about 16,000
+flops. Most of the flops lie in units that ``N`` does not size (run record
+"Synthesis sizing of the restore window"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Mostly
+   * - Banks (four)
+     - about 8,700
+     - word port head and skid registers, forwarding register, word read
+       register, ring and spill flops (64 x 15 a bank)
+   * - Restore unit
+     - about 3,500
+     - four contexts, each a 512-bit record line, a 256-bit stack row and its
+       line addresses
+   * - Serializer
+     - about 1,900
+     - three 512-bit record lines in its queue
+   * - Fetch-order tracker
+     - about 1,300
+     - the 768-flop table and the two 256-bit one-hot port registers
+
+The outline is therefore derived from the synthesized area, not from the planned
+cell count.
+
 Floorplan
 ---------
 
-The core is about 195 um wide and 290 um tall, with the traversal pins on the
-west edge, the memory pins on the east edge, and command, APB, scan, clock and
-reset pins on the north edge. The outline is fixed at RTL freeze from the
-synthesized area.
+The traversal pins are on the west edge, the memory pins on the east edge, and
+command, APB, scan, clock and reset pins on the north edge. The outline is 1.5
+times taller than wide and is fixed at RTL freeze.
+
+The core is sized at 48% of the finished layout's area. The scan swap, the slew
+buffers of the wide buses, the clock tree and hold repair add to the synthesized
+cells, so the synthesized cell area is scaled by the growth seen at the first
+placement, 1.7:
 
 .. list-table::
    :header-rows: 1
@@ -444,14 +535,18 @@ synthesized area.
      - Figure
    * - Macros
      - 12 x 33.25 x 46.8 um = 18,673 um2
-   * - Standard cells
-     - about 8,500 um2
-   * - Core at 48% utilization
-     - 27,173 / 0.48 = 56,600 um2, 195 x 290 um, 1.49:1
+   * - Core area
+     - (1.7 x synthesized cell area + 18,673 um2) / 0.48
+   * - First global route run
+     - 10,554 um2 of synthesized cells, core 225.6 x 339.1 um
    * - Bank row pitch
-     - 290 / 4, about 72 um: 46.8 um of macro and about 25 um of row gap
+     - core height / 4, 84.8 um in that run, with 46.8 um of macro
    * - Macro pins
      - about 520 on one 46.8 um face, at a 48 nm pitch on M4
+
+The row arrangement below is under rework, because global routing of the first
+run failed on congestion along the macro faces (run record "First global route").
+The outline and region figures will be updated from the routed run.
 
 Banks 0 to 3 lie in rows from north to south. From west to east a row holds:
 
@@ -459,35 +554,27 @@ Banks 0 to 3 lie in rows from north to south. From west to east a row holds:
    :header-rows: 1
 
    * - Region
-     - Width
      - Contents
    * - West strip
-     - about 30 um
      - port registers, push/pop logic, ring and spill flops, forwarding
        register
    * - Stack macro
-     - 33.25 um
      - R0, pins facing the strip
    * - Ray macro
-     - 33.25 um
      - MY, back to back with the stack macro, pins facing east
    * - Word channel
-     - about 22 um
      - word-port logic and the bank's part of the record line select
    * - State macro
-     - 33.25 um
      - R0, pins facing the word channel
    * - East region
-     - about 40 um
      - serializer queue, stack merger, restore contexts, memory interface;
        command front end and configuration in its north end
 
-The widths add up to about 192 um, and the remaining 3 um give the three pin
-faces their bands free of cells. The tracker sits in the row gap between banks 1
-and 2, just east of the strip and beside its pins, which lie on the west edge
-between those banks. The traversal pins follow the banks in row order. Region
-widths are set from the synthesized area so that no region runs much denser than
-the rest.
+Region widths are set from the synthesized area of their units, so that no region
+runs much denser than the rest, and each pin face gets a band free of cells. The
+tracker sits in the row gap between banks 1 and 2, just east of the strip and
+beside its pins, which lie on the west edge between those banks. The traversal
+pins follow the banks in row order.
 
 Signal routing uses M2 to M7. Over a macro only M5 to M7 are free, and M6 is the
 only horizontal layer there. Each bank's 512-bit word port (write and read data)
@@ -537,14 +624,15 @@ B0 stepping
 
 B0 is a timing ECO on the routed A0 database with the RTL unchanged: 10 ps hold
 uncertainty and 110 ps data transition, with macros, pins, clock tree and grid
-frozen and at most 3% of cells (about 1,440) added, resized or moved. Every full
-A0 pass counts its B0 exposure: the hold endpoints at SS or FF with less than 5
-ps of slack at A0 uncertainty, plus the data nets whose worst transition lies between
-110 and 150 ps. Each needs at least one cell in B0. The exposure must stay at or
-below 1,000, which leaves about 440 cells for the side effects of the ECO's own
-repairs. Where it is higher, the A0 flow raises its hold and transition repair
-margins and the pass is repeated. A0 still signs off at its own figures, and the
-run record gives the count and the margins.
+frozen and at most 3% of cells (1,440 at the planned cell count) added, resized
+or moved. Every full A0 pass counts its B0 exposure: the hold endpoints at SS or
+FF with less than 5 ps of slack at A0 uncertainty, plus the data nets whose
+worst transition lies between 110 and 150 ps. Each needs at least one cell in
+B0. The exposure must stay at or below 1,000, which leaves about 440 cells for
+the side effects of the ECO's own repairs. Where it is higher, the A0 flow
+raises its hold and transition repair margins and the pass is repeated. A0 still
+signs off at its own figures, and the run record gives the count and the
+margins.
 
 Verification
 ------------
@@ -577,13 +665,15 @@ The self-checking testbench has these runs:
        up to the epoch bound, no ray end with a fetch in flight
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic and in each phase of both handshakes,
-       and an access in the first cycle after release
+       and an access at the first edge at which each port can transfer
+       after release
    * - ``reset_apb``
      - ``apb_presetn`` alone, likewise
    * - ``apb``
      - every register, ``pslverr``, ``CTRL`` disabling each kind
    * - ``restore_only``
-     - restores with no save active, so only the request subtree's gate opens
+     - restores with no save active, so the request subtree's gate opens
+       without the save subtree's
    * - ``address``
      - a save to the record line of a restore still reading it, held back by
        the environment until the restore completes

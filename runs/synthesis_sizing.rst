@@ -2,7 +2,7 @@ Synthesis sizing of the restore window
 ======================================
 
 The number of outstanding restores, ``RESTORE_OUTSTANDING`` (N), sets the line
-credits and the number of restore contexts (``(21 N + 11) / 12``, so 3, 5 and 7
+credits and the number of restore contexts (``(21 N + 11) / 12``, so 4, 6 and 7
 contexts for N = 2, 3 and 4). The specification allows N from 2 to 4, and N is
 chosen as the size whose netlist comes nearest the planned 48,000 cells.
 
