@@ -26,10 +26,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# Size for the standard-cell area of the finished layout, not the synthesized one:
-# the scan swap, the slew buffers of the wide buses, the clock tree and hold repair
-# took the first full-size placement to 1.62 times the synthesized area (runs/).
-set area_growth 1.70
+# Size for the standard-cell area of the layout, not the synthesized one. The scan swap, taps and the
+# placement's slew buffers take it to 1.32 times the synthesized area, and the clock tree and hold repair
+# to about 1.42 (runs/), so 1.34 keeps both the placed and the routed design near 48%.
+set area_growth 1.34
 set utilization 0.48
 set core_area [expr {($cell_area * $area_growth + $macro_area) / $utilization}]
 set site_width 0.054

@@ -38,9 +38,10 @@ proc snake_key {inst band} {
   set row [expr {$y / $band}]
   list $row [expr {$row % 2 ? -$x : $x}]
 }
+# Sort along the band first and by band last. lsort is stable, so the last sort gives the main order.
 proc snake_sort {insts band} {
   set keyed [lmap inst $insts { list {*}[snake_key $inst $band] $inst }]
-  lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }
+  lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
 # Sort the scan flops by clock domain
