@@ -65,7 +65,9 @@ def check_hold(cells, log_paths, failures):
                     inserted += int(match.group(1))
     if log_paths:
         say(f"the logs report {inserted} hold buffers inserted")
-        if inserted > len(hold):
+        # Later repair can remove a few hold buffers again, but a large shortfall means that the
+        # layout's hold buffers carry names this script doesn't know.
+        if len(hold) < 0.95 * inserted:
             raise CheckError(f"the logs report {inserted} hold buffers, the layout names {len(hold)}: "
                              "their names are not the router's")
     if share >= HOLD_AREA_SHARE_MAX:

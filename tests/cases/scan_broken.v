@@ -1,4 +1,5 @@
-// Stitched netlist with a stopped chain clock (chain 4) and a crossed chain (chain 7)
+// Stitched netlist with a stopped chain clock (chain 4), a crossed chain (chain 7)
+// and an inverter inside chain 12; written by make_scan_broken.py
 module chebec_rsu (clk, rst_n, apb_pclk, apb_presetn, scan_en, scan_mode, scan_in, scan_out);
   input clk;
   input rst_n;
@@ -6,8 +7,8 @@ module chebec_rsu (clk, rst_n, apb_pclk, apb_presetn, scan_en, scan_mode, scan_i
   input apb_presetn;
   input scan_en;
   input scan_mode;
-  input [19:0] scan_in;
-  output [19:0] scan_out;
+  input [23:0] scan_in;
+  output [23:0] scan_out;
   wire tie_low;
   wire gated_clk;
   wire q_0_0;
@@ -50,6 +51,14 @@ module chebec_rsu (clk, rst_n, apb_pclk, apb_presetn, scan_en, scan_mode, scan_i
   wire q_18_1;
   wire q_19_0;
   wire q_19_1;
+  wire q_20_0;
+  wire q_20_1;
+  wire q_21_0;
+  wire q_21_1;
+  wire q_22_0;
+  wire q_22_1;
+  wire q_23_0;
+  wire q_23_1;
   wire inverted_12;
   TIELOx1_ASAP7_75t_L tie (.L(tie_low));
   ICGx1_ASAP7_75t_L \u_cmd.gate  (.CLK(clk), .ENA(tie_low), .SE(tie_low), .GCLK(gated_clk));
@@ -110,8 +119,20 @@ module chebec_rsu (clk, rst_n, apb_pclk, apb_presetn, scan_en, scan_mode, scan_i
   SDFHx1_ASAP7_75t_L \chain18.q_reg[0]  (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[18]), .QN(q_18_0));
   SDFHx1_ASAP7_75t_L \chain18.q_reg[1]  (.CLK(clk), .D(q_18_0), .SE(scan_en), .SI(q_18_0), .QN(q_18_1));
   BUFx2_ASAP7_75t_L out_buffer_18 (.A(q_18_1), .Y(scan_out[18]));
-  SDFHx1_ASAP7_75t_L \chain19.q_reg[0]  (.CLK(apb_pclk), .D(tie_low), .SE(scan_en), .SI(scan_in[19]), .QN(q_19_0));
-  SDFHx1_ASAP7_75t_L \chain19.q_reg[1]  (.CLK(apb_pclk), .D(q_19_0), .SE(scan_en), .SI(q_19_0), .QN(q_19_1));
+  SDFHx1_ASAP7_75t_L \chain19.q_reg[0]  (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[19]), .QN(q_19_0));
+  SDFHx1_ASAP7_75t_L \chain19.q_reg[1]  (.CLK(clk), .D(q_19_0), .SE(scan_en), .SI(q_19_0), .QN(q_19_1));
   BUFx2_ASAP7_75t_L out_buffer_19 (.A(q_19_1), .Y(scan_out[19]));
+  SDFHx1_ASAP7_75t_L \chain20.q_reg[0]  (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[20]), .QN(q_20_0));
+  SDFHx1_ASAP7_75t_L \chain20.q_reg[1]  (.CLK(clk), .D(q_20_0), .SE(scan_en), .SI(q_20_0), .QN(q_20_1));
+  BUFx2_ASAP7_75t_L out_buffer_20 (.A(q_20_1), .Y(scan_out[20]));
+  SDFHx1_ASAP7_75t_L \chain21.q_reg[0]  (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[21]), .QN(q_21_0));
+  SDFHx1_ASAP7_75t_L \chain21.q_reg[1]  (.CLK(clk), .D(q_21_0), .SE(scan_en), .SI(q_21_0), .QN(q_21_1));
+  BUFx2_ASAP7_75t_L out_buffer_21 (.A(q_21_1), .Y(scan_out[21]));
+  SDFHx1_ASAP7_75t_L \chain22.q_reg[0]  (.CLK(clk), .D(tie_low), .SE(scan_en), .SI(scan_in[22]), .QN(q_22_0));
+  SDFHx1_ASAP7_75t_L \chain22.q_reg[1]  (.CLK(clk), .D(q_22_0), .SE(scan_en), .SI(q_22_0), .QN(q_22_1));
+  BUFx2_ASAP7_75t_L out_buffer_22 (.A(q_22_1), .Y(scan_out[22]));
+  SDFHx1_ASAP7_75t_L \chain23.q_reg[0]  (.CLK(apb_pclk), .D(tie_low), .SE(scan_en), .SI(scan_in[23]), .QN(q_23_0));
+  SDFHx1_ASAP7_75t_L \chain23.q_reg[1]  (.CLK(apb_pclk), .D(q_23_0), .SE(scan_en), .SI(q_23_0), .QN(q_23_1));
+  BUFx2_ASAP7_75t_L out_buffer_23 (.A(q_23_1), .Y(scan_out[23]));
   INVx1_ASAP7_75t_L chain12_inverter (.A(q_12_0), .Y(inverted_12));
 endmodule
