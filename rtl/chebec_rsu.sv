@@ -3,7 +3,7 @@
 module chebec_rsu
   import rsu_pkg::*;
 #(
-  parameter int RESTORE_OUTSTANDING = 4
+  parameter int RESTORE_OUTSTANDING = 2
 ) (
   // Core clock and reset
   input  logic                      clk,

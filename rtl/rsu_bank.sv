@@ -55,6 +55,7 @@ module rsu_bank
 );
 
   localparam int WAIT_W = 2;
+  localparam logic [ROWS-1:0] ROW_ZERO = {{(ROWS-1){1'b0}}, 1'b1};
 
   logic                 local_rst_n;
 
@@ -88,6 +89,8 @@ module rsu_bank
   logic [WAIT_W-1:0]    word_skid_waits;
   logic                 word_head_free;
   logic                 word_skid_valid_next;
+  logic [WAIT_W-1:0]    word_head_waits_after;
+  logic [WAIT_W-1:0]    word_skid_waits_after;
 
   // Push/pop port registers
   logic                 stk_ready_q;
@@ -95,6 +98,7 @@ module rsu_bank
   logic                 stk_head_valid;
   logic [1:0]           stk_head_op;
   logic [ROW_W-1:0]     stk_head_row;
+  logic [ROWS-1:0]      stk_head_hot;
   logic [ENTRY_W-1:0]   stk_head_data;
   logic [WAIT_W-1:0]    stk_head_waits;
   logic                 stk_skid_valid;
@@ -104,10 +108,14 @@ module rsu_bank
   logic [WAIT_W-1:0]    stk_skid_waits;
   logic                 stk_head_free;
   logic                 stk_skid_valid_next;
+  logic [WAIT_W-1:0]    stk_head_waits_after;
+  logic [WAIT_W-1:0]    stk_skid_waits_after;
 
   // Arbitration
   logic                 word_eligible;
   logic                 stk_eligible;
+  logic                 word_before_save;
+  logic                 stk_before_save;
   logic                 second_cycle;
   logic                 word_go;
   logic                 stk_go;
@@ -166,8 +174,7 @@ module rsu_bank
   logic                 stack_write;
 
   // Ring flop write port
-  logic                 ring_write;
-  logic [ROW_W-1:0]     ring_write_row;
+  logic [ROWS-1:0]      ring_write_hot;
   logic [HEAD_W-1:0]    ring_write_head;
   logic [COUNT_W-1:0]   ring_write_count;
   logic [SPILL_W-1:0]   ring_write_spill;
@@ -242,15 +249,32 @@ module rsu_bank
   assign word_eligible = word_head_valid & (word_head_waits == '0);
   assign stk_eligible = stk_head_valid & (stk_head_waits == '0);
 
+  // Find older requests on the saved row
+  // Only these must reach the macros before the save read. Older requests on
+  // other rows wait behind it, because the two older push/pop requests that the
+  // head and skid registers can hold would take four cycles and push the record
+  // line past the first-line limit.
+  assign word_before_save = (word_head_valid & (word_head_waits == '0) & (word_head_row == save_wait_row))
+                          | (word_skid_valid & (word_skid_waits == '0) & (word_skid_row == save_wait_row));
+  assign stk_before_save = (stk_head_valid & (stk_head_waits == '0) & (stk_head_row == save_wait_row))
+                         | (stk_skid_valid & (stk_skid_waits == '0) & (stk_skid_row == save_wait_row));
+
   // Arbitrate the macros and the ring flops. A started two-cycle push or pop finishes first, then come
-  // requests older than the open save, the save read, the restore write and the newer requests.
-  assign save_go = save_wait & ~second_cycle & ~word_eligible & ~stk_eligible;
+  // older requests on the saved row, the save read, the restore write and the other requests.
+  assign save_go = save_wait & ~second_cycle & ~word_before_save & ~stk_before_save;
   assign rest_go = rest_req & ~second_cycle & ~save_wait;
-  assign word_go = word_eligible & (save_wait | ~rest_req);
-  assign stk_go = stk_eligible & ~second_cycle & (save_wait | ~rest_req);
+  assign word_go = word_eligible & ~save_go & (save_wait | ~rest_req);
+  assign stk_go = stk_eligible & ~second_cycle & ~save_go & (save_wait | ~rest_req);
   assign stk_done = second_cycle | (stk_go & ~two_cycle);
   assign save_ack = save_go;
   assign rest_ack = rest_go;
+
+  // Count down the saves each queued request still waits for
+  // A request older than every open save stays at zero when a save is read ahead of it.
+  assign word_head_waits_after = word_head_waits - WAIT_W'(save_ack & (word_head_waits != '0));
+  assign word_skid_waits_after = word_skid_waits - WAIT_W'(save_ack & (word_skid_waits != '0));
+  assign stk_head_waits_after = stk_head_waits - WAIT_W'(save_ack & (stk_head_waits != '0));
+  assign stk_skid_waits_after = stk_skid_waits - WAIT_W'(save_ack & (stk_skid_waits != '0));
 
   // Word port head and skid registers
   assign word_head_free = ~word_head_valid | word_go;
@@ -276,7 +300,7 @@ module rsu_bank
       word_head_state <= word_skid_state;
       word_head_row <= word_skid_row;
       word_head_data <= word_skid_data;
-      word_head_waits <= word_skid_waits - WAIT_W'(save_ack);
+      word_head_waits <= word_skid_waits_after;
     end else if (word_head_free & word_accept) begin
       word_head_write <= word_write;
       word_head_state <= word_state;
@@ -284,7 +308,7 @@ module rsu_bank
       word_head_data <= word_wdata;
       word_head_waits <= saves_open_next;
     end else if (save_ack) begin
-      word_head_waits <= word_head_waits - 1'b1;
+      word_head_waits <= word_head_waits_after;
     end
   end
 
@@ -296,7 +320,7 @@ module rsu_bank
       word_skid_data <= word_wdata;
       word_skid_waits <= saves_open_next;
     end else if (save_ack) begin
-      word_skid_waits <= word_skid_waits - 1'b1;
+      word_skid_waits <= word_skid_waits_after;
     end
   end
 
@@ -322,15 +346,17 @@ module rsu_bank
     if (stk_head_free & stk_skid_valid) begin
       stk_head_op <= stk_skid_op;
       stk_head_row <= stk_skid_row;
+      stk_head_hot <= ROW_ZERO << stk_skid_row;
       stk_head_data <= stk_skid_data;
-      stk_head_waits <= stk_skid_waits - WAIT_W'(save_ack);
+      stk_head_waits <= stk_skid_waits_after;
     end else if (stk_head_free & stk_accept) begin
       stk_head_op <= stk_op;
       stk_head_row <= stk_row;
+      stk_head_hot <= ROW_ZERO << stk_row;
       stk_head_data <= stk_data;
       stk_head_waits <= saves_open_next;
     end else if (save_ack) begin
-      stk_head_waits <= stk_head_waits - 1'b1;
+      stk_head_waits <= stk_head_waits_after;
     end
   end
 
@@ -341,14 +367,23 @@ module rsu_bank
       stk_skid_data <= stk_data;
       stk_skid_waits <= saves_open_next;
     end else if (save_ack) begin
-      stk_skid_waits <= stk_skid_waits - 1'b1;
+      stk_skid_waits <= stk_skid_waits_after;
     end
   end
 
   // Look up the head request's ring
-  assign head_now = ring_head[stk_head_row];
-  assign count_now = ring_count[stk_head_row];
-  assign spill_now = ring_spill[stk_head_row];
+  // The head row is kept one-hot as well, so that the 64-row select is an AND-OR
+  // and the row number does not fan out to every select input.
+  always_comb begin
+    head_now = '0;
+    count_now = '0;
+    spill_now = '0;
+    for (int row = 0; row < ROWS; row++) begin
+      head_now = head_now | ({HEAD_W{stk_head_hot[row]}} & ring_head[row]);
+      count_now = count_now | ({COUNT_W{stk_head_hot[row]}} & ring_count[row]);
+      spill_now = spill_now | ({SPILL_W{stk_head_hot[row]}} & ring_spill[row]);
+    end
+  end
 
   // Decide the push/pop outcome from the ring flops alone
   assign is_push = stk_head_op == STK_PUSH;
@@ -516,8 +551,7 @@ module rsu_bank
   end
 
   // Write the ring flops from a push/pop or a restore
-  assign ring_write = stk_done | rest_go;
-  assign ring_write_row = rest_go ? rest_row : stk_head_row;
+  assign ring_write_hot = rest_go ? (ROW_ZERO << rest_row) : (stk_done ? stk_head_hot : '0);
   assign ring_write_head = rest_go ? '0 : head_after;
   assign ring_write_count = rest_go ? rest_count : count_after;
   assign ring_write_spill = rest_go ? rest_spill : spill_after;
@@ -528,7 +562,7 @@ module rsu_bank
         ring_head[row] <= '0;
         ring_count[row] <= '0;
         ring_spill[row] <= '0;
-      end else if (ring_write & (ring_write_row == ROW_W'(row))) begin
+      end else if (ring_write_hot[row]) begin
         ring_head[row] <= ring_write_head;
         ring_count[row] <= ring_write_count;
         ring_spill[row] <= ring_write_spill;
