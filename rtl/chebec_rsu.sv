@@ -203,8 +203,8 @@ module chebec_rsu
   logic [SPILL_W-1:0]        stk_rspill [BANKS];
 
   logic [BANKS-1:0]          save_claim;
+  logic [ROW_W-1:0]          claim_row;
   logic [BANKS-1:0]          save_req;
-  logic [ROW_W-1:0]          save_row [BANKS];
   logic [BANKS-1:0]          save_ack;
   logic [BANKS-1:0]          save_rvalid;
   logic [WORD_W-1:0]         save_ray [BANKS];
@@ -291,8 +291,8 @@ module chebec_rsu
       .stk_rdata   (stk_rdata[b]),
       .stk_rspill  (stk_rspill[b]),
       .save_claim  (save_claim[b]),
+      .claim_row   (claim_row),
       .save_req    (save_req[b]),
-      .save_row    (save_row[b]),
       .save_ack    (save_ack[b]),
       .save_rvalid (save_rvalid[b]),
       .save_ray    (save_ray[b]),
@@ -405,8 +405,8 @@ module chebec_rsu
     .save_enable            (save_enable),
     .restore_enable         (restore_enable),
     .save_claim             (save_claim),
+    .claim_row              (claim_row),
     .save_req               (save_req),
-    .save_row               (save_row),
     .save_ack               (save_ack),
     .dispatch_save          (dispatch_save),
     .dispatch_restore       (dispatch_restore),

@@ -30,10 +30,10 @@ module rsu_bank
   output logic [ENTRY_W-1:0]   stk_rdata,
   output logic [SPILL_W-1:0]   stk_rspill,
 
-  // Save snapshot, requested by a pulse in the dispatch cycle
+  // Save claimed at the command port's accepting edge, then requested by a pulse in the dispatch cycle
   input  logic                 save_claim,
+  input  logic [ROW_W-1:0]     claim_row,
   input  logic                 save_req,
-  input  logic [ROW_W-1:0]     save_row,
   output logic                 save_ack,
   output logic                 save_rvalid,
   output logic [WORD_W-1:0]    save_ray,
@@ -68,9 +68,11 @@ module rsu_bank
   logic [WAIT_W-1:0]    saves_open;
   logic [WAIT_W-1:0]    saves_open_next;
 
-  // Dispatched save waiting for its read
+  // Claimed save, and dispatched save waiting for its read
+  logic                 claim_fresh;
   logic                 save_wait;
   logic [ROW_W-1:0]     save_wait_row;
+  logic                 save_hold;
 
   // Word port registers
   logic                 word_ready_q;
@@ -238,11 +240,29 @@ module rsu_bank
     end
   end
 
+  // Take the row at the claim
+  // The front end accepts no other command until this save is dispatched, and
+  // no save while a bank still owes a snapshot, so the row stays put until
+  // the read.
   always_ff @(posedge clk) begin
-    if (save_req) begin
-      save_wait_row <= save_row;
+    if (save_claim) begin
+      save_wait_row <= claim_row;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      claim_fresh <= 1'b0;
+    end else begin
+      claim_fresh <= save_claim;
+    end
+  end
+
+  // Hold the bank for the save from the cycle after its claim
+  // The cycle after the claim is held even if dispatch then waits, because the
+  // bank cannot see dispatch in time. A waiting save releases the bank after that
+  // cycle, so a restore of the same slot can still write back.
+  assign save_hold = claim_fresh | save_wait;
 
   // Serve a request only after every save claimed at or before its own edge has been read, so that a
   // save's record holds exactly the transfers accepted before the save command's edge.
@@ -250,21 +270,19 @@ module rsu_bank
   assign stk_eligible = stk_head_valid & (stk_head_waits == '0);
 
   // Find older requests on the saved row
-  // Only these must reach the macros before the save read. Older requests on
-  // other rows wait behind it, because the two older push/pop requests that the
-  // head and skid registers can hold would take four cycles and push the record
-  // line past the first-line limit.
+  // Only these, and an older head request in front of one, run while the bank
+  // is held. Other requests and restore write-backs wait for the read, so that
+  // the read is in cycle 2 or 3 and the record line meets the first-line limit.
   assign word_before_save = (word_head_valid & (word_head_waits == '0) & (word_head_row == save_wait_row))
                           | (word_skid_valid & (word_skid_waits == '0) & (word_skid_row == save_wait_row));
   assign stk_before_save = (stk_head_valid & (stk_head_waits == '0) & (stk_head_row == save_wait_row))
                          | (stk_skid_valid & (stk_skid_waits == '0) & (stk_skid_row == save_wait_row));
 
-  // Arbitrate the macros and the ring flops. A started two-cycle push or pop finishes first, then come
-  // older requests on the saved row, the save read, the restore write and the other requests.
+  // Arbitrate the macros and the ring flops
   assign save_go = save_wait & ~second_cycle & ~word_before_save & ~stk_before_save;
-  assign rest_go = rest_req & ~second_cycle & ~save_wait;
-  assign word_go = word_eligible & ~save_go & (save_wait | ~rest_req);
-  assign stk_go = stk_eligible & ~second_cycle & ~save_go & (save_wait | ~rest_req);
+  assign rest_go = rest_req & ~second_cycle & ~save_hold;
+  assign word_go = word_eligible & (save_hold ? word_before_save : ~rest_req);
+  assign stk_go = stk_eligible & ~second_cycle & (save_hold ? stk_before_save : ~rest_req);
   assign stk_done = second_cycle | (stk_go & ~two_cycle);
   assign save_ack = save_go;
   assign rest_ack = rest_go;

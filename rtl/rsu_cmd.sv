@@ -26,10 +26,10 @@ module rsu_cmd
   input  logic                      save_enable,
   input  logic                      restore_enable,
 
-  // Bank save requests, a pulse in the dispatch cycle
+  // Bank save claims in the accepting cycle, requests in the dispatch cycle
   output logic [BANKS-1:0]          save_claim,
+  output logic [ROW_W-1:0]          claim_row,
   output logic [BANKS-1:0]          save_req,
-  output logic [ROW_W-1:0]          save_row [BANKS],
   input  logic [BANKS-1:0]          save_ack,
 
   // Dispatch toward the datapath
@@ -114,6 +114,8 @@ module rsu_cmd
     assign save_claim[b] = accept & !cmd_restore & (cmd_slot[1:0] == b);
   end
 
+  assign claim_row = cmd_slot[7:2];
+
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       port_valid <= 1'b0;
@@ -188,7 +190,6 @@ module rsu_cmd
   // Send each save to its bank, which registers it, and wait for the snapshot
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     assign save_req[b] = dispatch_save & (port_bank == b);
-    assign save_row[b] = port_slot[7:2];
 
     assign save_pending_next[b] = save_req[b] | (save_pending[b] & !save_ack[b]);
 
