@@ -3,11 +3,13 @@ Chebec-RSU design review
 
 The plan was reviewed before design work for faults in normal operation, at its
 limits, in errors and mode changes, and against its budgets. A second review
-worked further cases through it, and the protocol models added one more. The rows
-from F1 on were not found by a review of the plan. They come from runs of the flow
-during design work, and each changed the architecture. Each row gives the failing
-case, its severity, the change made (or why none was) and the test or run that
-covers it. Bench runs are named as in the specification section "Verification".
+worked further cases through it, and the protocol models added one more. Rows F1
+to F3 were not found by a review of the plan. They come from runs of the flow
+during design work, and each changed the architecture. The changed plan was then
+reviewed again, and rows C1 to C6 give the faults in its wording that this second
+plan review of the changed architecture found. Each row gives the failing case,
+its severity, the change made (or why none was) and the test or run that covers
+it. Bench runs are named as in the specification section "Verification".
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +153,9 @@ covers it. Bench runs are named as in the specification section "Verification".
      - run record "First full-size placement"; ``workload`` figures
        ``save_first_line_cycles`` (5) and ``full_save_cycles`` (773)
    * - F2
-     - First full-size placement: one reset synchronizer output drove about
-       18,000 synchronous resets across the die, among the worst paths.
+     - First full-size placement: one reset synchronizer output drove the
+       synchronous resets of about 5,000 flops across the die, among the worst
+       paths.
      - blocks sign-off
      - The core reset reaches each unit through a register stage of its own.
        Ready flops reset to 0 and rise one edge after their unit leaves reset,
@@ -168,5 +171,65 @@ covers it. Bench runs are named as in the specification section "Verification".
        scan chains held 939 flops against about 800.
      - blocks sign-off
      - The core is sized for 1.7 times the synthesized cell area, and the
-       block has 24 chains, about 775 flops on each ``clk`` chain.
+       block has 24 chains, up to 797 flops on each ``clk`` chain at the
+       current flop count.
      - floorplan and scan check in CI, run record "First global route"
+   * - C1
+     - Second plan review of the changed architecture: the plan let an
+       activity flop clear once its subtree held no work, while a save waiting
+       in the command port register for ``CTRL`` still had to reach the gated
+       serializer after dispatch.
+     - blocks sign-off
+     - An activity flop stays set while the command port register holds a
+       command of its kind, as the RTL already does. The specification says so.
+     - ``apb`` (``CTRL`` disabling each kind under traffic), assertion that a
+       gated subtree holds no work
+   * - C2
+     - Second plan review of the changed architecture: the plan did not say
+       how many restores can complete in one cycle, and there is one
+       completion port.
+     - minor
+     - One write-back register serves all banks and takes one complete context
+       at a time, so at most one restore completes a cycle. The specification
+       says so.
+     - ``workload`` restore completions against the reference model
+   * - C3
+     - Second plan review of the changed architecture: with SAVE_EN clear, a
+       save accepted for a bank holds that bank's push/pop ready low, so
+       software that waits for traversal to drain before it sets SAVE_EN waits
+       for ever.
+     - blocks sign-off
+     - The interface's command rules state the bank stall, that commands
+       behind a disabled one wait too, and that SAVE_EN is set again without
+       waiting for traversal.
+     - ``apb`` (``SAVE_EN`` and ``RESTORE_EN`` under traffic)
+   * - C4
+     - Second plan review of the changed architecture: the budget table
+       missed the paths from ``cmd_valid``, ``cmd_restore`` and
+       ``cmd_slot[1:0]`` to every bank's push/pop ready flop and wait counts,
+       and from the reset synchronizer output to the ready gates on three
+       edges, ``mem_rsp_ready`` among them.
+     - costs margin
+     - Both are in the specification's budget table, at 583 ps less setup and
+       at 443 ps to ``mem_rsp_ready``.
+     - synthesis and placement timing reports
+   * - C5
+     - Second plan review of the changed architecture: the plan did not say
+       whether a credit given back in a cycle can be taken by a read in the
+       same cycle, on which the ``3N + 3`` credit count relies.
+     - minor
+     - The restore unit lets a read take a credit given back in its own
+       cycle. The specification says so.
+     - ``workload`` figure ``restore_cycles_per_ray``
+   * - C6
+     - Second plan review of the changed architecture: text errors. The
+       ``clk`` chains were given as about 775 flops, the synchronous resets as
+       about 18,000, the rule on response outputs after a reset did not say
+       which domain's reset, and the bypass cell's pin use was not stated.
+     - minor
+     - Chains hold up to 797 flops (18,467 less 142 ``apb_pclk`` and four
+       synchronizer flops, over 23), about 5,000 flops reset synchronously,
+       the rule names a reset of the output's own domain, and the bypass pins
+       are given.
+     - scan shift simulation script, four-state simulation script,
+       ``reset_core``, ``reset_apb``

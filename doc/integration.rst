@@ -70,8 +70,8 @@ Every port is registered at the block edge, within 30 ps of the mean clock
 arrival. Supply pins are on M7 straps.
 
 The block has 24 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 22 hold
-the ``clk`` flops, about 775 each, and chain 23 the roughly 142 ``apb_pclk``
-flops. In ``shift`` both clocks run at 100 MHz, so a load takes about 7.8 us.
+the ``clk`` flops, up to 797 each, and chain 23 the 142 ``apb_pclk`` flops. In
+``shift`` both clocks run at 100 MHz, so a load takes about 8.0 us.
 
 Budgets
 -------
@@ -112,7 +112,10 @@ crossbar keep these rules:
 * Clear a slot with the push/pop port's clear operation before a new ray starts in
   it.
 * Send a save only when the traversal pipeline has stopped its slot at a step
-  boundary, with at most a node fetch in flight.
+  boundary, with at most a node fetch in flight and every push/pop and word read
+  response of the slot back.
+* Set SAVE_EN again without waiting for traversal to drain: a save held by it
+  stalls its bank's push/pop port.
 * Access no slot between its restore command and ``cmd_restore_done_valid``.
 * Rewrite no record or stack line of a restore before its completion.
 * Keep at most one live node fetch for each slot, and end a ray only when its

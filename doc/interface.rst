@@ -23,10 +23,10 @@ Every output is driven by a flip-flop. The exception is each ready output, which
 the AND of a flip-flop and the output of its domain's reset synchronizer, so that it
 falls as soon as the domain's reset is asserted.
 
-Between responses, each response output keeps the value of its last response.
-After a reset, the push/pop response, fetch, completion and APB read data outputs
-are 0 until their first response. The word read data is undefined until the first
-read response of its bank.
+Between responses, each response output keeps the value of its last response. After
+a reset of its own domain, each push/pop response, fetch, completion and APB read
+data output is 0 until its first response. The word read data is undefined until the
+first read response of its bank.
 
 Cycle numbers count edges. Cycle k is the cycle that ends with edge Ek. A request
 accepted at edge E0 is therefore in its port register in cycle 1, and a response "in
@@ -435,7 +435,8 @@ after that edge are not. From the cycle after that edge until the snapshot, the
 bank's push/pop ready is low. The traversal pipeline must send a save only once it
 has stopped the slot at a step boundary, with its pops, pushes, spill transfers and
 current-node write complete, because one traversal step makes several accesses
-that no single cut can keep together.
+that no single cut can keep together. Every push/pop response and word read
+response of the slot must have come back before the save command is sent.
 
 Restore
 ~~~~~~~
@@ -466,7 +467,12 @@ Command rules
   completes. Its latency is then not bounded by the first-line limit. The scheduler
   should not send it.
 * A save or restore whose kind is disabled in ``CTRL`` waits in the port register,
-  and ``cmd_ready`` stays low, until the kind is enabled again.
+  and ``cmd_ready`` stays low, until the kind is enabled again. Commands behind it
+  wait too.
+* A save accepted for a bank while SAVE_EN is clear stalls that bank. Its push/pop
+  ready stays low, and its word requests accepted after the save wait, until
+  SAVE_EN is set again and the save's snapshot is taken. Set SAVE_EN again without
+  waiting for traversal on that bank to drain, because it cannot drain first.
 * The traversal pipeline must not access a slot between its restore command and
   ``cmd_restore_done_valid``. Such an access is ordered freely against the restore's
   write.

@@ -113,19 +113,33 @@ that rest on it are estimates.
    * - Power
      - 3 mW at full rate
 
-Each macro serves one access a cycle, in this priority: the write of a started
-push, traversal requests accepted before an open save's command, the save read,
-restore write-backs, then newer traversal requests. A push reads and writes its
-stack row in two consecutive cycles as a locked pair, and the ring flops change
-with the write. The bank keeps the last stack row that it wrote in a forwarding
-register, so a push or pop on the same slot in the next cycle reads the register
-instead of the macro. A restore write-back to a row that the forwarding register
-holds clears the register.
+Each macro serves one access a cycle. The bank grants its macros and ring flops
+in this priority:
+
+1. the second cycle of a started push or pop, which writes a push's row,
+2. traversal requests on the saved row that were accepted before the save
+   command's edge,
+3. the save read,
+4. restore write-backs,
+5. all other traversal requests.
+
+Older requests on other rows therefore wait behind the save read. The one
+exception comes while the read waits for a request on the saved row: a request on
+another row can then take the port that the waiting request leaves free. A push
+reads and writes its stack row in two consecutive cycles as a locked pair, and the
+ring flops change with the write. The push/pop port register holds the row both as
+a number and one-hot (64 flops a bank), decoded as the request is registered, so
+that the ring flops' 64-row select is an AND-OR. The bank keeps the last stack row
+that it wrote in a forwarding register, so a push or pop on the same slot in the
+next cycle reads the register instead of the macro. A restore write-back to a row
+that the forwarding register holds clears the register.
 
 A save samples the stack row, the ray and state rows and the slot's counters in
 one cycle. The bank counts the saves claimed at each accepting edge, and every
 traversal request carries the number of saves open when it was accepted, so a
 request accepted at or after the save command's edge waits for the save's read.
+The claim is decoded from ``cmd_valid``, ``cmd_restore`` and ``cmd_slot[1:0]`` in
+the accepting cycle itself, because the count must be right at that edge.
 From the cycle after that edge until the sample, the bank's push/pop ready is
 low, so no push is half inside a record.
 
@@ -156,11 +170,17 @@ accepted at E0 runs as follows:
      - record line at the port, taken at E5
 
 The bank registers the save so that no path runs from the command front end into
-the ring flops or the macro pins. The read in cycle 2 comes later only when the
-write of a started push, or a traversal request accepted before the save
-command's edge, still holds the macros, and the record line is then later by as
-many cycles. The limit on the first record line is 6 cycles with
-``mem_req_ready`` high, and the bench's worst case over the workload is 5.
+the ring flops or the macro pins. The read is in cycle 2, or in cycle 3 when a
+push or pop started in cycle 1 and holds the stack macro and ring flops for its
+second cycle in cycle 2. The record line is then taken at E5 or E6, within the
+limit of 6 cycles with ``mem_req_ready`` high. This holds when the bank holds no
+request on the saved row at the save command's edge, which the interface's rule
+for saves gives for push/pop requests and word reads. A word write has no
+response, so one to the slot can still be queued at that edge. It goes ahead of
+the read, and behind a restore write-back in cycle 1 and a push on another row
+that starts beside the write in cycle 2, the read falls to cycle 4 and the record
+line to E7. The workload run measured 5 cycles at most before the bank took this
+priority order, and it has not been repeated since.
 
 The request port carries one beat a cycle. The command front end dispatches saves
 at least three cycles apart, only when no bank still owes a snapshot and while
@@ -191,7 +211,8 @@ when a read enters the unit's read queue and given back when its return is in
 the return port register. Between those points a line passes three stages of the
 unit's own (read queue, request port register, return port register), each
 holding at most one line, and the 12-cycle latency at the pins, where ``3N``
-lines give the rate. The unit therefore has ``3N + 3`` line credits.
+lines give the rate. The unit therefore has ``3N + 3`` line credits. A credit
+given back in a cycle can be taken by a read in the same cycle.
 
 A restore context holds a ray from dispatch until a new command can take it,
 because it buffers the record line and assembles the stack row. For a three-read
@@ -223,11 +244,15 @@ in the RTL:
      - 15
      - 7
 
-A write-back that loses its bank to a save read waits a cycle in its context,
-which lowers the rate only while saves run. The 5-bit read tag is the context
-index in bits 4:2 and the line in bits 1:0 (0 the record line, 1 and 2 the stack
-lines), so up to eight contexts fit. A read counts as outstanding only once the
-port has taken it.
+The restore unit has one write-back register, which drives the write-back inputs
+of all four banks with a one-hot request. When it is free or its write is granted,
+it takes the lowest-numbered context whose lines are all in. At most one restore
+is therefore written back, and completes, in a cycle, so one completion port
+serves. A write-back waits in the register while its bank finishes a push or pop
+or holds a save that has not been read, which lowers the rate only while saves
+run. The 5-bit read tag is the context index in bits 4:2 and the line in bits 1:0
+(0 the record line, 1 and 2 the stack lines), so up to eight contexts fit. A read
+counts as outstanding only once the port has taken it.
 
 A restore's record and stack lines may not be rewritten until its completion,
 because its reads can leave after a later save's writes (interface section
@@ -393,17 +418,21 @@ Clocks, resets and modes
 
 ``rst_n`` and ``apb_presetn`` are asserted asynchronously and released through
 ``rsu_reset_sync`` in their own domains. The synchronizers' flops are the only
-ones with an asynchronous reset. The synchronizer's scan bypass is one kit
-AND-OR cell (``AO21x1_ASAP7_75t_L``), instantiated so that synthesis cannot
-merge the bypass into other gates.
+ones with an asynchronous reset. They hold the reset state active high and are
+set while the reset pin is low. The scan bypass is one kit AND-OR cell
+(``AO21x1_ASAP7_75t_L``), instantiated so that synthesis cannot merge the bypass
+into other gates. Its inputs A1 and A2 take ``scan_mode`` and the reset pin, and
+B takes the second flop's inverted output, so the synchronizer output is
+(``scan_mode`` AND pin) OR the second flop inverted. While the pin is low the
+second flop is set and B is 0, so in ``shift`` the output follows the pin.
 
 In the ``clk`` domain the synchronizer output reaches each unit through a register
-stage of the unit's own, so that no single net drives the roughly 18,000
-synchronous resets. Only these stages, the ready gates, the port valid flops and
-the clock gate enables take the synchronizer output itself. Every other flop with
-a reset takes its unit's local reset and resets synchronously, because no ASAP7
-scan flop has an asynchronous reset. Data registers that are loaded before use
-have no reset.
+stage of the unit's own, so that no single net drives the synchronous resets of
+about 5,000 flops (4,993 in the ``clk`` domain of the RTL at ``N`` = 2). Only
+these stages, the ready gates, the port valid flops and the clock gate enables
+take the synchronizer output itself. Every other flop with a reset takes its
+unit's local reset and resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. Data registers that are loaded before use have no reset.
 
 Each ready output is the AND of its ready flop and the synchronizer output, so it
 falls as soon as the reset is asserted. The ready flops reset to 0 and rise one
@@ -454,24 +483,28 @@ sees no transfer from before a core reset after it.
 
 In ``shift`` mode ``scan_mode`` bypasses the reset synchronizers and ``scan_en``
 drives every clock gate's test enable. Scan is full. The flops are stitched into
-24 chains by location after the first global placement: chains 0 to 22 hold the
-``clk`` flops, about 775 each, and chain 23 the roughly 142 ``apb_pclk`` flops. A
-load then takes about 775 shift cycles, about 7.8 us at 100 MHz.
+24 chains by location after the first global placement. Chains 0 to 22 hold the
+18,321 ``clk`` flops, up to 797 each (18,467 flops less the 142 ``apb_pclk``
+flops and the four synchronizer flops, over 23 chains). Chain 23 holds the 142
+``apb_pclk`` flops. A load then takes 797 shift cycles, about 8.0 us at 100
+MHz.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Coarse gates sit at the roots of three subtrees: the save subtree (serializer
-and merger), the restore subtree (contexts and credits) and the request subtree
-(read queue and request port register), which is enabled by either activity.
-Their enables come from activity flops that are set at the accepting edge of a
-command, one cycle before the first gated load, and clear when the subtree holds
-no work. Each coarse gate is also open while the synchronizer output is low. The
-flops behind it take their unit's local reset one edge later, and they still see
-at least one reset edge through the open gate, however short the reset.
-Synthesis infers fine gates on every register bank with an enable, and port
-registers load only on valid. Idle power (clocks running, no traffic) must stay
-at 15% of full load or below.
+Coarse gates sit at the roots of three subtrees: the save subtree (serializer and
+merger), the restore subtree (contexts and credits) and the request subtree (read
+queue and request port register), which is enabled by either activity. Their
+enables come from activity flops that are set at the accepting edge of a command,
+one cycle before the first gated load. A flop stays set while the command port
+register holds a command of its kind, including one that waits for ``CTRL`` or its
+slot, and clears only when that register holds none and the subtree holds no work.
+Each coarse gate is also open while the synchronizer output is low. The flops
+behind it take their unit's local reset one edge later, and they still see at
+least one reset edge through the open gate, however short the reset. Synthesis
+infers fine gates on every register bank with an enable, and port registers load
+only on valid. Idle power (clocks running, no traffic) must stay at 15% of full
+load or below.
 
 Macro clock
 ~~~~~~~~~~~
@@ -487,8 +520,8 @@ balance the macro pins with the registers.
 Sizes
 -----
 
-Synthesis of the RTL at ``N`` = 2 gives about 62,000 cells, the twelve macros
-included, with 18,211 flops, against the planned 48,000 cells and about 16,000
+Synthesis of the RTL at ``N`` = 2 gives 62,128 cells, the twelve macros
+included, with 18,467 flops, against the planned 48,000 cells and about 16,000
 flops. Most of the flops lie in units that ``N`` does not size (run record
 "Synthesis sizing of the restore window"):
 
@@ -499,9 +532,10 @@ flops. Most of the flops lie in units that ``N`` does not size (run record
      - Flops
      - Mostly
    * - Banks (four)
-     - about 8,700
+     - about 9,000
      - word port head and skid registers, forwarding register, word read
-       register, ring and spill flops (64 x 15 a bank)
+       register, ring and spill flops (64 x 15 a bank), one-hot push/pop
+       head row (64 a bank)
    * - Restore unit
      - about 3,500
      - four contexts, each a 512-bit record line, a 256-bit stack row and its
@@ -607,6 +641,12 @@ Timing budgets
        clock edge
    * - Macro read data
      - 943 - 30 - 240 (218 ps derated 10%) + 85 = 758 ps, less setup
+   * - ``cmd_valid``, ``cmd_restore``, ``cmd_slot[1:0]`` to each bank's
+       push/pop ready flop and wait counts
+     - 583 ps less setup, from the north pins to the west strip of every bank
+   * - Reset synchronizer output to the ready gates on the west, north and east
+       edges
+     - 943 - 470 - 30 = 443 ps to ``mem_rsp_ready``, 583 ps to the others
    * - Fetch verdict
      - one cycle from the one-hot port register: 256-way select, compare,
        verdict register
