@@ -123,9 +123,11 @@ in this priority:
 4. restore write-backs,
 5. all other traversal requests.
 
-Older requests on other rows therefore wait behind the save read. The one
-exception comes while the read waits for a request on the saved row: a request on
-another row can then take the port that the waiting request leaves free. A push
+The bank stores the claimed row at the save's accepting edge, and from the next
+cycle until the save read it holds everything but the first two classes. An older
+request on another row runs in that window only when it stands at the head of a
+port whose skid register holds an older request on the saved row, because each
+port is served in order. A push
 reads and writes its stack row in two consecutive cycles as a locked pair, and the
 ring flops change with the write. The push/pop port register holds the row both as
 a number and one-hot (64 flops a bank), decoded as the request is registered, so
@@ -170,17 +172,14 @@ accepted at E0 runs as follows:
      - record line at the port, taken at E5
 
 The bank registers the save so that no path runs from the command front end into
-the ring flops or the macro pins. The read is in cycle 2, or in cycle 3 when a
-push or pop started in cycle 1 and holds the stack macro and ring flops for its
-second cycle in cycle 2. The record line is then taken at E5 or E6, within the
-limit of 6 cycles with ``mem_req_ready`` high. This holds when the bank holds no
-request on the saved row at the save command's edge, which the interface's rule
-for saves gives for push/pop requests and word reads. A word write has no
-response, so one to the slot can still be queued at that edge. It goes ahead of
-the read, and behind a restore write-back in cycle 1 and a push on another row
-that starts beside the write in cycle 2, the read falls to cycle 4 and the record
-line to E7. The workload run measured 5 cycles at most before the bank took this
-priority order, and it has not been repeated since.
+the ring flops or the macro pins. The read is in cycle 2, or in cycle 3 behind the
+second cycle of a push or pop started in cycle 1, or behind an older word write to
+the saved row, which has no response and so can still be queued at the save's
+edge. Restore write-backs and other rows wait from cycle 1, so the record line is
+taken at E5 or E6, within the limit of 6 cycles with ``mem_req_ready`` high. The
+collide run saves a stopped slot against pushes on two other rows, word requests
+and restore write-backs from four cycles before to two after the save's edge, and
+measured 5 cycles at most.
 
 The request port carries one beat a cycle. The command front end dispatches saves
 at least three cycles apart, only when no bank still owes a snapshot and while
