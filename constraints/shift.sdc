@@ -12,6 +12,8 @@ set_clock_uncertainty -hold 5 [all_clocks]
 # Mode
 # Hold the scan controls high so that only shift paths are timed; scan_mode also bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Both resets stay released while the chains shift, since with scan_mode they reach every flop's reset at once.
+set_case_analysis 1 [get_ports {rst_n apb_presetn}]
 
 # Port electrical environment
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

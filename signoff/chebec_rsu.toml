@@ -3,10 +3,14 @@ include = "signoff/chebec_rsu.limits.toml"
 design = "design.json"
 patience = 2
 
+# The flow's output folder; another run's folder can be judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -29,3 +33,37 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 [power]
 workload = "test=workload"
+
+# CTRL holds two bits; the register map ignores the other write data bits
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata"]
+reason = "CTRL is the only writable register and has two bits; the interface's register map ignores write data bits 31:2"
+
+# Crossings between clk and apb_pclk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ctrl_request", "u_apb_regs.ctrl_ack", "u_apb_regs.status_request", "u_apb_regs.status_ack"]
+reason = "the four-phase handshake bits of the CTRL and status crossings, each through a two-flop rsu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.ctrl_held"]
+reason = "CTRL is held stable while its request is high and is taken in clk only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.status_held"]
+reason = "the counter snapshot is held stable while its request is high and is taken in apb_pclk only after the synchronized request rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "the APB reset asserts asynchronously and is released through its two-flop synchronizer"
