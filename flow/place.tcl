@@ -20,6 +20,9 @@ source flow/scan_stitch.tcl
 # the late paths scatters each bank's flops over the whole die.
 global_placement -timing_driven -incremental -skip_register_spreading -density $density
 
+# Give every input and output port a buffer of its own, so that no port drives or sees logic directly
+buffer_ports
+
 # Repair slew and load, then legalize; repeat once for nets that legalizing stretched
 estimate_parasitics -placement
 repair_design
@@ -28,6 +31,24 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# Stop on a supply that does not reach every cell and macro pin
+foreach supply {VDD VSS} {
+  check_power_grid -net $supply
+}
+
+# Stop on a macro outside the core or off the placement grid
+set core [[ord::get_db_block] getCoreArea]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "placement: macro [$inst getName] lies outside the core"
+  }
+  if {![$inst isFixed]} {
+    error "placement: macro [$inst getName] is not fixed in place"
+  }
+}
 
 # Report placed timing at the slow corner with estimated parasitics
 estimate_parasitics -placement

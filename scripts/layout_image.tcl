@@ -12,6 +12,8 @@ foreach width {900 700 550 450 350} {
     -display_option {{Nets/Power} false} \
     -display_option {{Nets/Ground} false} \
     -display_option {{Instances/Physical/*} false} \
+    -display_option {{Misc/Instances/names} false} \
+    -display_option {{Shape Types/Pins} false} \
     -display_option {{Misc/Scale bar} true} \
     $image
   set size [file size $image]
