@@ -194,12 +194,44 @@ proc macro_room {offsets steps pin target} {
   }]
 }
 
+# Delay the register tree where a macro arrives too late
+# The bank chain reaches the southern banks last, and routing moved those pins up to 14 ps later than
+# placement foretold, so their macros came out 42 to 47 ps ahead at FF. Delay buffers between the clock
+# source and the register tree's roots move every register later alike, until each macro pin is at least
+# the aim plus that routing allowance ahead at both corners.
+set macro_early 55.0
+set routing_allowance 10.0
+set macro_aim [expr {$macro_early + $routing_allowance}]
+dict for {net_name iterms} $macro_pins {
+  set net [$block findNet $net_name]
+  set tree_roots {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match macro_clock_* [[$iterm getInst] getName]]} {
+      lappend tree_roots [$iterm getName]
+    }
+  }
+  set pins [dict keys $macro_leaves]
+  for {set added 0} {$added < 12} {incr added} {
+    set late 0
+    foreach corner {ss ff} {
+      set least [tcl::mathfunc::min {*}[dict values [macro_offsets $pins $corner]]]
+      if {$least < $macro_aim} { set late 1 }
+    }
+    if {!$late} break
+    set delay [insert_buffer -buffer_cell $delay_cell -load_pins $tree_roots -location $source \
+      -buffer_name macro_clock_tree_delay -net_name macro_clock_tree_delay]
+    set tree_roots [list [get_full_name $delay]/A]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "cts: $added delay buffers ahead of the register tree of $net_name"
+}
+
 # Delay the macro branch down to its offset
-# Every macro clock pin is aimed at the register mean less the macros' 50 ps hold time and 5 ps, at both
-# corners. The fast corner was planned to bind, but the small delay cells slow down more than the register
+# Every macro clock pin is aimed at the register mean less the macros' 50 ps hold time, 5 ps and the
+# routing allowance, at both corners. The fast corner was planned to bind, but the small delay cells slow down more than the register
 # tree at the slow one. Every macro input path pays for the offset in setup. The root takes the delay
 # that all pins share, then each leaf takes its own.
-set macro_early 55.0
 set macro_clock_pins [dict keys $macro_leaves]
 if {[llength $macro_clock_pins]} {
   set steps [dict create ss 8.0 ff 5.0]
@@ -210,7 +242,7 @@ if {[llength $macro_clock_pins]} {
       set latest($corner) [tcl::mathfunc::min {*}[dict values [dict get $offsets $corner]]]
       if {$added > 0} { dict set steps $corner [expr {max($previous($corner) - $latest($corner), 1.0)}] }
     }
-    set room [tcl::mathfunc::min {*}[lmap pin $macro_clock_pins { macro_room $offsets $steps $pin $macro_early }]]
+    set room [tcl::mathfunc::min {*}[lmap pin $macro_clock_pins { macro_room $offsets $steps $pin $macro_aim }]]
     if {$room < 0} break
     array set previous [array get latest]
     foreach entry $macro_roots {
@@ -228,7 +260,7 @@ if {[llength $macro_clock_pins]} {
     foreach corner {ss ff} { dict set offsets $corner [macro_offsets $macro_clock_pins $corner] }
     set delayed 0
     foreach pin $macro_clock_pins {
-      if {[macro_room $offsets $steps $pin $macro_early] < 0} continue
+      if {[macro_room $offsets $steps $pin $macro_aim] < 0} continue
       lassign [dict get $macro_leaves $pin] leaf location
       insert_buffer -buffer_cell $delay_cell -load_pins [list $leaf/A] -location $location \
         -buffer_name macro_clock_delay -net_name macro_clock_delay
