@@ -500,9 +500,15 @@ register holds a command of its kind, including one that waits for ``CTRL`` or i
 slot, and clears only when that register holds none and the subtree holds no work.
 Each coarse gate is also open while the synchronizer output is low. The flops
 behind it take their unit's local reset one edge later, and they still see at
-least one reset edge through the open gate, however short the reset. Synthesis
-infers fine gates on every register bank with an enable, and port registers load
-only on valid. Idle power (clocks running, no traffic) must stay at 15% of full
+least one reset edge through the open gate, however short the reset. Each bank
+and the fetch-order tracker also sit behind a coarse gate of their own, so that
+the tree below them stops when no traversal traffic comes. Their enables take
+the port valids as they arrive, because the port registers capture at the
+accepting edge, and add every request, save, restore write-back and response
+held in the unit, a low ready flop and both resets. The macros stay on the
+ungated clock, since their clock is taken early from the tree and their chip
+enables already stop them. Synthesis infers fine gates on every register bank
+with an enable, and port registers load only on valid. Idle power (clocks running, no traffic) must stay at 15% of full
 load or below.
 
 Macro clock

@@ -320,6 +320,7 @@ module chebec_rsu
   rsu_fetch_tracker u_fetch_tracker (
     .clk            (clk),
     .rst_n_sync     (rst_n_sync),
+    .scan_en        (scan_en),
     .issue_valid    (trv_fetch_issue_valid),
     .issue_ready    (trv_fetch_issue_ready),
     .issue_slot     (trv_fetch_issue_slot),

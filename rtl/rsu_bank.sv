@@ -59,6 +59,10 @@ module rsu_bank
 
   logic                 local_rst_n;
 
+  // Bank clock gate
+  logic                 bank_busy;
+  logic                 bank_clk;
+
   // Ring head, count and spill of every row
   logic [HEAD_W-1:0]    ring_head [ROWS];
   logic [COUNT_W-1:0]   ring_count [ROWS];
@@ -77,6 +81,7 @@ module rsu_bank
   // Word port registers
   logic                 word_ready_q;
   logic                 word_accept;
+  logic                 word_take;
   logic                 word_head_valid;
   logic                 word_head_write;
   logic                 word_head_state;
@@ -97,6 +102,7 @@ module rsu_bank
   // Push/pop port registers
   logic                 stk_ready_q;
   logic                 stk_accept;
+  logic                 stk_take;
   logic                 stk_head_valid;
   logic [1:0]           stk_head_op;
   logic [ROW_W-1:0]     stk_head_row;
@@ -208,8 +214,25 @@ module rsu_bank
   logic                 word_read_busy;
   logic                 word_read_state;
 
+  // Gate the whole bank but its macros
+  // The port valids and the save claim enter the enable as they arrive, because
+  // the port registers capture at the accepting edge and a registered copy would
+  // open the gate one edge too late. Keep them on the last OR ahead of the gate.
+  // The macros stay on the early clock branch and are stopped by their own enables.
+  assign bank_busy = ~rst_n_sync | ~local_rst_n | ~word_ready_q | ~stk_ready_q
+                   | word_head_valid | word_skid_valid | stk_head_valid | stk_skid_valid
+                   | claim_fresh | save_wait | (saves_open != '0) | second_cycle
+                   | word_read_busy | word_rvalid | stk_rvalid | save_rvalid;
+
+  rsu_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (word_valid | stk_valid | save_claim | save_req | rest_req | bank_busy),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
   // Delay the reset by one local register stage
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     local_rst_n <= rst_n_sync;
   end
 
@@ -218,10 +241,17 @@ module rsu_bank
   assign word_accept = word_valid & word_ready;
   assign stk_accept = stk_valid & stk_ready;
 
+  // Load the port data without the reset term
+  // The valid flops still take the full accept. A load in the first edge of a
+  // reset is dropped with its valid bit, and an enable without the synchronizer
+  // output can become a fine clock gate.
+  assign word_take = word_valid & word_ready_q;
+  assign stk_take = stk_valid & stk_ready_q;
+
   // Count open saves
   assign saves_open_next = saves_open + WAIT_W'(save_claim) - WAIT_W'(save_ack);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!local_rst_n) begin
       saves_open <= '0;
     end else begin
@@ -230,7 +260,7 @@ module rsu_bank
   end
 
   // Register the dispatched save and hold it until its read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!local_rst_n) begin
       save_wait <= 1'b0;
     end else if (save_req) begin
@@ -244,13 +274,13 @@ module rsu_bank
   // The front end accepts no other command until this save is dispatched, and
   // no save while a bank still owes a snapshot, so the row stays put until
   // the read.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (save_claim) begin
       save_wait_row <= claim_row;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!local_rst_n) begin
       claim_fresh <= 1'b0;
     end else begin
@@ -298,7 +328,7 @@ module rsu_bank
   assign word_head_free = ~word_head_valid | word_go;
   assign word_skid_valid_next = word_head_free ? (word_skid_valid & word_accept) : (word_skid_valid | word_accept);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!local_rst_n) begin
       word_head_valid <= 1'b0;
       word_skid_valid <= 1'b0;
@@ -312,14 +342,14 @@ module rsu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (word_head_free & word_skid_valid) begin
       word_head_write <= word_skid_write;
       word_head_state <= word_skid_state;
       word_head_row <= word_skid_row;
       word_head_data <= word_skid_data;
       word_head_waits <= word_skid_waits_after;
-    end else if (word_head_free & word_accept) begin
+    end else if (word_head_free & word_take) begin
       word_head_write <= word_write;
       word_head_state <= word_state;
       word_head_row <= word_row;
@@ -330,8 +360,8 @@ module rsu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (word_accept & ~(word_head_free & ~word_skid_valid)) begin
+  always_ff @(posedge bank_clk) begin
+    if (word_take & ~(word_head_free & ~word_skid_valid)) begin
       word_skid_write <= word_write;
       word_skid_state <= word_state;
       word_skid_row <= word_row;
@@ -346,7 +376,7 @@ module rsu_bank
   assign stk_head_free = ~stk_head_valid | stk_done;
   assign stk_skid_valid_next = stk_head_free ? (stk_skid_valid & stk_accept) : (stk_skid_valid | stk_accept);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!local_rst_n) begin
       stk_head_valid <= 1'b0;
       stk_skid_valid <= 1'b0;
@@ -360,14 +390,14 @@ module rsu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (stk_head_free & stk_skid_valid) begin
       stk_head_op <= stk_skid_op;
       stk_head_row <= stk_skid_row;
       stk_head_hot <= ROW_ZERO << stk_skid_row;
       stk_head_data <= stk_skid_data;
       stk_head_waits <= stk_skid_waits_after;
-    end else if (stk_head_free & stk_accept) begin
+    end else if (stk_head_free & stk_take) begin
       stk_head_op <= stk_op;
       stk_head_row <= stk_row;
       stk_head_hot <= ROW_ZERO << stk_row;
@@ -378,8 +408,8 @@ module rsu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stk_accept & ~(stk_head_free & ~stk_skid_valid)) begin
+  always_ff @(posedge bank_clk) begin
+    if (stk_take & ~(stk_head_free & ~stk_skid_valid)) begin
       stk_skid_op <= stk_op;
       stk_skid_row <= stk_row;
       stk_skid_data <= stk_data;
@@ -471,7 +501,7 @@ module rsu_bank
   assign position_hot = RING_SIZE'(1) << position;
 
   // Decode a two-cycle request's position in its read cycle
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (stk_go & two_cycle) begin
       read_position <= position_hot;
       read_push <= push_writes;
@@ -483,7 +513,7 @@ module rsu_bank
   // the forwarding register merges and writes without the ring flop select.
   assign push_position_after = head_after + count_after[HEAD_W-1:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (stk_done & (needs_row | forward_hit)) begin
       forward_push_position <= RING_SIZE'(1) << push_position_after;
       forward_push_blocked <= count_after[COUNT_W-1] & (spill_after == SPILL_W'(SPILL_MAX));
@@ -519,7 +549,7 @@ module rsu_bank
   assign entry_out = (pop_ok | push_evict) ? entry_pick : '0;
 
   // Hold the head for a second cycle after a macro read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!local_rst_n) begin
       second_cycle <= 1'b0;
     end else begin
@@ -530,7 +560,7 @@ module rsu_bank
   // Register the push/pop response
   // The valid flop takes the synchronizer output itself, so that it falls at the
   // first edge of a reset as the interface requires.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!rst_n_sync) begin
       stk_rvalid <= 1'b0;
     end else begin
@@ -538,7 +568,7 @@ module rsu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!local_rst_n) begin
       stk_rstatus <= STK_OK;
       stk_rdata <= '0;
@@ -551,7 +581,7 @@ module rsu_bank
   end
 
   // Keep the last stack row written or read by a push or pop
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!local_rst_n) begin
       forward_valid <= 1'b0;
     end else if (rest_go & (rest_row == forward_row)) begin
@@ -561,7 +591,7 @@ module rsu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (stk_done & needs_row) begin
       forward_row <= stk_head_row;
       forward_data <= row_merged;
@@ -574,7 +604,7 @@ module rsu_bank
   assign ring_write_count = rest_go ? rest_count : count_after;
   assign ring_write_spill = rest_go ? rest_spill : spill_after;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     for (int row = 0; row < ROWS; row++) begin
       if (!local_rst_n) begin
         ring_head[row] <= '0;
@@ -592,7 +622,7 @@ module rsu_bank
   assign snap_row = save_go ? save_wait_row : word_head_row;
   assign snap_take = save_go | (word_go & ~word_head_write & word_head_state);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (snap_take) begin
       snap_head <= ring_head[snap_row];
       snap_count <= ring_count[snap_row];
@@ -673,7 +703,7 @@ module rsu_bank
   end
 
   // Return word reads in order
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!local_rst_n) begin
       word_read_busy <= 1'b0;
     end else begin
@@ -681,7 +711,7 @@ module rsu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!rst_n_sync) begin
       word_rvalid <= 1'b0;
     end else begin
@@ -689,20 +719,20 @@ module rsu_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (word_go) begin
       word_read_state <= word_head_state;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (word_read_busy) begin
       word_rdata <= word_read_state ? state_shown : ray_rdata;
     end
   end
 
   // Hand the snapshot to the serializer straight from the macro outputs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (!local_rst_n) begin
       save_rvalid <= 1'b0;
     end else begin

@@ -5,6 +5,7 @@ module rsu_fetch_tracker
 (
   input  logic                 clk,
   input  logic                 rst_n_sync,
+  input  logic                 scan_en,
 
   // Issue port
   input  logic                 issue_valid,
@@ -31,6 +32,8 @@ module rsu_fetch_tracker
 
   logic                 local_rst_n;
   logic                 ready_q;
+  logic                 tracker_busy;
+  logic                 tracker_clk;
 
   logic                 issue_valid_q;
   logic [SLOTS-1:0]     issue_hot_q;
@@ -55,13 +58,27 @@ module rsu_fetch_tracker
   logic                 accept;
   logic [EPOCH_W-1:0]   issue_epoch;
 
+  // Gate the whole tracker
+  // The port valids enter the enable as they arrive, because the port registers
+  // capture at the accepting edge and a registered copy would open the gate one
+  // edge too late. Keep them on the last OR ahead of the gate.
+  assign tracker_busy = ~rst_n_sync | ~local_rst_n | ~ready_q
+                      | issue_valid_q | ret_valid_q | epoch_valid | verdict_valid | drop_pulse;
+
+  rsu_clock_gate u_tracker_gate (
+    .clk         (clk),
+    .enable      (issue_valid | ret_valid | cmd_upd_valid | tracker_busy),
+    .test_enable (scan_en),
+    .gated_clk   (tracker_clk)
+  );
+
   // Delay the reset by one local register stage
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     local_rst_n <= rst_n_sync;
   end
 
   // Take a transfer on both ports every cycle once the local reset has released
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!local_rst_n) begin
       ready_q <= 1'b0;
     end else begin
@@ -73,7 +90,7 @@ module rsu_fetch_tracker
   assign ret_ready = ready_q & rst_n_sync;
 
   // Register the ports with the slot predecoded to one-hot
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!local_rst_n) begin
       issue_valid_q <= 1'b0;
       ret_valid_q <= 1'b0;
@@ -83,13 +100,13 @@ module rsu_fetch_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (issue_valid) begin
       issue_hot_q <= SLOT_ZERO << issue_slot;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (ret_valid) begin
       ret_hot_q <= SLOT_ZERO << ret_slot;
       ret_epoch_q <= ret_epoch;
@@ -112,7 +129,7 @@ module rsu_fetch_tracker
   assign table_update = issue_valid_q | ret_valid_q | cmd_upd_valid;
 
   // Update the slot table
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!local_rst_n) begin
       pending <= '0;
       epoch_low <= '0;
@@ -131,7 +148,7 @@ module rsu_fetch_tracker
   // Register the epoch and the verdict
   // The valid flops take the synchronizer output itself, so that they fall at
   // the first edge of a reset as the interface requires.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!rst_n_sync) begin
       epoch_valid <= 1'b0;
       verdict_valid <= 1'b0;
@@ -142,7 +159,7 @@ module rsu_fetch_tracker
   end
 
   // Hold the epoch and the verdict between responses
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tracker_clk) begin
     if (!local_rst_n) begin
       epoch <= '0;
       verdict_accept <= 1'b0;

@@ -195,8 +195,10 @@ module rsu_mem_if
     end
   end
 
+  // Load the return data on valid alone, so that the enable can become a fine clock
+  // gate. return_valid still takes the full handshake.
   always_ff @(posedge clk) begin
-    if (mem_rsp_valid && mem_rsp_ready) begin
+    if (mem_rsp_valid) begin
       return_tag <= mem_rsp_tag;
       return_data <= mem_rsp_data;
     end
