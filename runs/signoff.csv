@@ -1,0 +1,22 @@
+name,figure,value
+chebec_rsu,bench_full_save_cycles,773
+chebec_rsu,bench_idle_end_ns,7243
+chebec_rsu,bench_idle_start_ns,4414
+chebec_rsu,bench_load_end_ns,3682
+chebec_rsu,bench_load_start_ns,1666
+chebec_rsu,bench_restore_cycles_per_ray,5.25
+chebec_rsu,bench_restore_outstanding,3
+chebec_rsu,bench_save_first_line_cycles,5
+chebec_rsu,cell_area_um2,14574.6
+chebec_rsu,core_area_um2,67980.6
+chebec_rsu,die_area_um2,70298.9
+chebec_rsu,excepted_endpoints,420
+chebec_rsu,exceptions,14
+chebec_rsu,hold_slack_ns,0.007831
+chebec_rsu,max_delays_ns,15.943
+chebec_rsu,period_ns,0.943
+chebec_rsu,power_mw,88.4884
+chebec_rsu,setup_slack_ns,0.037064
+chebec_rsu,synth_cells,62217
+chebec_rsu,timed_endpoints,89005
+chebec_rsu,wire_length_um,1.48303e+06
