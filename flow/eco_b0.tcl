@@ -91,6 +91,8 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 3 -cap_margin 3
 repair_timing -hold -hold_margin 2
+source flow/ports.tcl
+keep_port_buffers eco_b0
 
 # Sort the cells into kept and changed
 proc changed_cells {block a0_cells} {

@@ -54,7 +54,13 @@ puts "repair: slew margin $slew_margin%, hold margin $hold_margin ps, setup marg
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # Repair setup
+# Every port keeps the buffer that placement gave it. A run in which setup repair was free to take
+# buffers out lost those of two ports and failed sign-off's port buffer check, and one that took out
+# no buffer at all ended 4,000 cells larger, so only the port buffers are held.
+source flow/ports.tcl
+puts "repair: [hold_port_buffers 1] port buffers held in setup repair"
 repair_timing -setup -setup_margin $setup_margin
+hold_port_buffers 0
 
 # Repair hold at both corners
 set before [lmap inst [$block getInsts] { $inst getName }]
@@ -65,6 +71,9 @@ set hold_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $known [$inst getName]]} { lappend hold_cells $inst }
 }
+
+# Put back any port buffer that the repairs rebuilt away
+keep_port_buffers repair
 
 # Legalize
 detailed_placement

@@ -72,8 +72,13 @@ if {$global_stage} {
   if {[info exists ::env(HOLD_SLACK_MARGIN)]} { set hold_margin $::env(HOLD_SLACK_MARGIN) }
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # As in the repair stage, setup repair leaves the port buffers alone
+  source flow/ports.tcl
+  puts "route: [hold_port_buffers 1] port buffers held in setup repair"
   repair_timing -setup -setup_margin $setup_margin
+  hold_port_buffers 0
   repair_timing -hold -hold_margin $hold_margin
+  keep_port_buffers route
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
   check_placement
