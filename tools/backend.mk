@@ -50,10 +50,10 @@ $(FLOW_DIR)/cts.sum: $(PLACE_DEF) FORCE
 	$(call content_sum,$(PLACE_DB) $(FUNC_SDC) flow/cts.tcl,cts_args=$(CTS_ARGS))
 
 $(FLOW_DIR)/repair.sum: $(CTS_DEF) FORCE
-	$(call content_sum,$(CTS_DB) $(FUNC_SDC) flow/repair.tcl,)
+	$(call content_sum,$(CTS_DB) $(FUNC_SDC) flow/repair.tcl flow/ports.tcl,)
 
 $(FLOW_DIR)/grt.sum: $(REPAIR_DEF) FORCE
-	$(call content_sum,$(REPAIR_DB) $(FUNC_SDC) flow/route.tcl,)
+	$(call content_sum,$(REPAIR_DB) $(FUNC_SDC) flow/route.tcl flow/ports.tcl,)
 
 $(FLOW_DIR)/route.sum: $(GRT_DEF) FORCE
 	$(call content_sum,$(GRT_DB) $(FUNC_SDC) flow/route.tcl,)
@@ -68,7 +68,7 @@ $(FLOW_DIR)/image.sum: $(FINAL_DEF) FORCE
 	$(call content_sum,$(FINAL_DEF) scripts/layout_image.tcl,)
 
 $(FLOW_DIR)/b0.sum: $(FINAL_DEF) FORCE
-	$(call content_sum,$(FINAL_DB) $(FUNC_SDC) flow/eco_b0.tcl,)
+	$(call content_sum,$(FINAL_DB) $(FUNC_SDC) flow/eco_b0.tcl flow/ports.tcl,)
 
 # Clock tree, macro clock branch and port registers
 $(CTS_DEF): $(FLOW_DIR)/cts.sum
