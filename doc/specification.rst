@@ -562,10 +562,11 @@ The traversal pins are on the west edge, the memory pins on the east edge, and
 command, APB, scan, clock and reset pins on the north edge. The outline is 1.5
 times taller than wide and is fixed at RTL freeze.
 
-The core is sized at 48% of the finished layout's area. The scan swap, the slew
-buffers of the wide buses, the clock tree and hold repair add to the synthesized
-cells, so the synthesized cell area is scaled by the growth seen at the first
-placement, 1.7:
+The core is sized at 48% of the finished layout's area. The scan swap, the taps
+and the slew buffers of the wide buses take the synthesized cell area to about
+1.32 times at placement, and the clock tree and hold repair to about 1.42 times
+once routed, so the synthesized cell area is scaled by 1.34, which keeps both the
+placed and the routed design near 48%:
 
 .. list-table::
    :header-rows: 1
@@ -575,17 +576,22 @@ placement, 1.7:
    * - Macros
      - 12 x 33.25 x 46.8 um = 18,673 um2
    * - Core area
-     - (1.7 x synthesized cell area + 18,673 um2) / 0.48
-   * - First global route run
-     - 10,554 um2 of synthesized cells, core 225.6 x 339.1 um
+     - (1.34 x synthesized cell area + 18,673 um2) / 0.48
+   * - Core at the RTL freeze
+     - 10,028 um2 of synthesized cells (58,715 cells), core 211.19 x
+       317.52 um, die 215.51 x 321.84 um
    * - Bank row pitch
-     - core height / 4, 84.8 um in that run, with 46.8 um of macro
+     - core height / 4, 79.4 um, with 46.8 um of macro
+   * - Widths beside the macro columns
+     - west strip 36.3 um, word channel 26.8 um, east region 48.3 um
+       (shares 30 : 22 : 40 of the free width)
    * - Macro pins
      - about 520 on one 46.8 um face, at a 48 nm pitch on M4
 
-The row arrangement below is under rework, because global routing of the first
-run failed on congestion along the macro faces (run record "First global route").
-The outline and region figures will be updated from the routed run.
+The first global route failed on congestion that came from the order in which
+the scan chains were stitched, not from this arrangement (run record "Routing
+closure"). With the stitching corrected, the arrangement below routes with no
+overflow and no router violation.
 
 Banks 0 to 3 lie in rows from north to south. From west to east a row holds:
 
