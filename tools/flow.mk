@@ -5,6 +5,9 @@ SYNTH_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA,$(wildca
               $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(THREADS)
 
+# Timing shell of the project's own checks (clock tree, power, netlist from DEF)
+CHECK_SHELL = laypnr -threads $(CHECK_THREADS) -exit -no_splash
+
 # Synthesis
 $(SYNTH_NETLIST): $(FLOW_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
