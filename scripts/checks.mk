@@ -9,7 +9,6 @@ FINAL_SPEF ?= $(FLOW_DIR)/6_final.spef
 FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 FUNC_SDC ?= constraints/func.sdc
 HOLD_LOGS ?= $(wildcard $(FLOW_DIR)/*.log)
-OPENROAD ?= openroad -no_init -threads $(CHECK_THREADS) -exit
 
 .PHONY: check-floorplan check-scan-shift check-xprop check-targets check-utilization check-cells check-clock-tree \
   check-idle-power check-selftest
@@ -25,7 +24,7 @@ ifdef SCAN_DEF
 SCAN_NETLIST = $(CHECK_DIR)/scan/stitched.v
 $(SCAN_NETLIST): $(SCAN_DEF)
 	@mkdir -p $(dir $@)
-	NETLIST_DEF=$< NETLIST_OUT=$@ $(OPENROAD) scripts/def_to_verilog.tcl
+	NETLIST_DEF=$< NETLIST_OUT=$@ $(CHECK_SHELL) scripts/def_to_verilog.tcl
 else
 SCAN_NETLIST = $(FINAL_NETLIST)
 endif
@@ -50,7 +49,7 @@ check-clock-tree:
 	@mkdir -p $(CHECK_DIR)/clock
 	for corner in ss ff; do \
 	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_SDC=$(FUNC_SDC) CLOCK_CORNER=$$corner \
-	  CLOCK_OUT=$(CHECK_DIR)/clock/clock_$$corner.txt $(OPENROAD) scripts/clock_report.tcl \
+	  CLOCK_OUT=$(CHECK_DIR)/clock/clock_$$corner.txt $(CHECK_SHELL) scripts/clock_report.tcl \
 	    > $(CHECK_DIR)/clock/clock_$$corner.log 2>&1 || { tail -5 $(CHECK_DIR)/clock/clock_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/check_clock_tree.py --ss $(CHECK_DIR)/clock/clock_ss.txt --ff $(CHECK_DIR)/clock/clock_ff.txt
@@ -62,7 +61,7 @@ check-idle-power: power-activity
 	  python3 scripts/check_idle_power.py pins --saif $(CHECK_DIR)/power/$$window.saif --netlist $(FINAL_NETLIST) \
 	    --out $(CHECK_DIR)/power/$$window.pins.saif || exit 1; \
 	  POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(FINAL_SPEF) POWER_SDC=$(FUNC_SDC) POWER_SAIF=$(CHECK_DIR)/power/$$window.pins.saif \
-	  POWER_SCOPE=chebec_rsu_tb/dut POWER_OUT=$(CHECK_DIR)/power/$$window.rpt $(OPENROAD) scripts/power_report.tcl \
+	  POWER_SCOPE=chebec_rsu_tb/dut POWER_OUT=$(CHECK_DIR)/power/$$window.rpt $(CHECK_SHELL) scripts/power_report.tcl \
 	    > $(CHECK_DIR)/power/$$window.report.log 2>&1 || { tail -5 $(CHECK_DIR)/power/$$window.report.log; exit 1; }; \
 	done
 	python3 scripts/check_idle_power.py check --load $(CHECK_DIR)/power/load.rpt --idle $(CHECK_DIR)/power/idle.rpt
@@ -103,10 +102,10 @@ check-selftest:
 	$(call expect_fail,cells_hold_names,python3 scripts/check_cell_targets.py --def $(CASES)/cells_bad.def --logs $(CASES)/hold_repair.log,their names are not the router's)
 	$(call expect_fail,clock_tree,python3 scripts/check_clock_tree.py --ss $(CASES)/clock_ss.txt --ff $(CASES)/clock_ff.txt,less than 50 ps)
 	$(call expect_fail,clock_transition,python3 scripts/check_clock_tree.py --ss $(CASES)/clock_ss.txt --ff $(CASES)/clock_ff.txt,over 80 ps)
-	$(call expect_fail,clock_report,CLOCK_DEF=$(CASES)/no_such.def CLOCK_SPEF=$(CASES)/no_such.spef CLOCK_SDC=$(FUNC_SDC) CLOCK_CORNER=ss CLOCK_OUT=$(SELFTEST_DIR)/clock.txt $(OPENROAD) scripts/clock_report.tcl,names no file)
+	$(call expect_fail,clock_report,CLOCK_DEF=$(CASES)/no_such.def CLOCK_SPEF=$(CASES)/no_such.spef CLOCK_SDC=$(FUNC_SDC) CLOCK_CORNER=ss CLOCK_OUT=$(SELFTEST_DIR)/clock.txt $(CHECK_SHELL) scripts/clock_report.tcl,names no file)
 	$(call expect_fail,power_windows,python3 scripts/check_idle_power.py windows --log $(CASES)/power_bench.log --out $(SELFTEST_DIR)/windows.mk,prints no FIGURE idle_start_ns)
 	$(call expect_fail,power_pins,python3 scripts/check_idle_power.py pins --saif $(CASES)/power_wrong_scope.saif --netlist $(CASES)/scan_broken.v --out $(SELFTEST_DIR)/pins.saif,has no scope chebec_rsu_tb/dut)
 	$(call expect_fail,power_ratio,python3 scripts/check_idle_power.py check --load $(CASES)/power_load.rpt --idle $(CASES)/power_idle.rpt,over 15%)
-	$(call expect_fail,power_report,POWER_DEF=$(CASES)/no_such.def POWER_SPEF=$(CASES)/no_such.spef POWER_SDC=$(FUNC_SDC) POWER_SAIF=$(CASES)/power_wrong_scope.saif POWER_SCOPE=chebec_rsu_tb/dut POWER_OUT=$(SELFTEST_DIR)/power.rpt $(OPENROAD) scripts/power_report.tcl,power: missing)
-	$(call expect_fail,netlist_from_def,NETLIST_DEF=$(CASES)/no_such.def NETLIST_OUT=$(SELFTEST_DIR)/stitched.v $(OPENROAD) scripts/def_to_verilog.tcl,netlist: missing)
+	$(call expect_fail,power_report,POWER_DEF=$(CASES)/no_such.def POWER_SPEF=$(CASES)/no_such.spef POWER_SDC=$(FUNC_SDC) POWER_SAIF=$(CASES)/power_wrong_scope.saif POWER_SCOPE=chebec_rsu_tb/dut POWER_OUT=$(SELFTEST_DIR)/power.rpt $(CHECK_SHELL) scripts/power_report.tcl,power: missing)
+	$(call expect_fail,netlist_from_def,NETLIST_DEF=$(CASES)/no_such.def NETLIST_OUT=$(SELFTEST_DIR)/stitched.v $(CHECK_SHELL) scripts/def_to_verilog.tcl,netlist: missing)
 	@echo "selftest: every check failed on its bad input"
