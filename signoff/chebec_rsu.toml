@@ -1,7 +1,7 @@
 # Chebec-RSU A0 sign-off configuration
 include = "signoff/chebec_rsu.limits.toml"
 design = "design.json"
-patience = 2
+patience = 4
 
 # The flow's output folder; another run's folder can be judged with -D flow=FOLDER
 [vars]
