@@ -3,9 +3,9 @@ Chebec-RSU integration notes
 
 ``chebec_rsu`` is one hard block for each ray core, with twelve
 ``fakeram7_64x256`` macros inside and signal routing up to M7. Its outline is 1.5
-times taller than wide and is fixed at RTL freeze. The first global route run used
-225.6 x 339.1 um, and the specification section "Floorplan" gives how the outline
-is derived and that the floorplan is under rework. This page lists
+times taller than wide and is fixed at RTL freeze: the die is 215.51 x 321.84 um
+(core 211.19 x 317.52 um), and the specification section "Floorplan" gives how the
+outline is derived. This page lists
 what you need to place it in the ray core. The ports and the protocol are given
 in the Chebec-RSU interface, and the structure in the Chebec-RSU specification.
 

@@ -707,7 +707,8 @@ The self-checking testbench has these runs:
    * - ``collide``
      - save, restore and traversal accesses on one slot at every cycle offset,
        including a push and a save; the step-boundary rule asserted on the
-       traversal side
+       traversal side; two older word reads on other rows held in each bank's
+       word port across a save's edge
    * - ``stack``
      - pushes past eight and pops past the spilled entries, ERROR at depth
        263, clear after a save and after an early end
@@ -724,10 +725,15 @@ The self-checking testbench has these runs:
      - every register, ``pslverr``, ``CTRL`` disabling each kind
    * - ``restore_only``
      - restores with no save active, so the request subtree's gate opens
-       without the save subtree's
+       without the save subtree's; each lone restore completes three edges
+       after its last line is taken
    * - ``address``
      - a save to the record line of a restore still reading it, held back by
        the environment until the restore completes
+
+Every run also checks at the word port that a bank runs no older read on
+another row in the cycle after a save's edge, unless an older request on the
+saved row waits behind it.
 
 Short scripts cover the scan shift through every chain, a four-state simulation
 in which no control output is unknown after reset, and the B0 exposure count.

@@ -47,5 +47,27 @@ flops, the restore unit 3,434, the serializer 1,861 and the fetch-order tracker
 1,290 (768 planned). The excess lies in units that N does not size, so the outline
 is derived from the synthesized area rather than from the planned cell count.
 
-The figures were taken from RTL that was still being completed, and they have to
-be taken again at RTL freeze.
+The figures above were taken from RTL that was still being completed. They were
+taken again at the RTL freeze (commit 77b04ff) with the same command, and N = 2
+stays nearest 48,000 cells. Registers are flops only, without the clock gates, and
+the area is the standard-cell area that synthesis reports less the twelve macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - 2
+     - 58,715
+     - 18,471
+     - 10,033
+   * - 3
+     - 61,667
+     - 20,263
+     - 10,771
+   * - 4
+     - 63,353
+     - 21,155
+     - 11,099
