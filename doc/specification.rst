@@ -725,8 +725,10 @@ The self-checking testbench has these runs:
      - every register, ``pslverr``, ``CTRL`` disabling each kind
    * - ``restore_only``
      - restores with no save active, so the request subtree's gate opens
-       without the save subtree's; each lone restore completes three edges
-       after its last line is taken
+       without the save subtree's; every restore completes three edges after
+       its last line is taken, in every context, with its lines returned in
+       order, reversed, after a gap and before its last read; each read's tag
+       names its line and a context that no other restore holds
    * - ``address``
      - a save to the record line of a restore still reading it, held back by
        the environment until the restore completes
