@@ -4,8 +4,11 @@ Runs
 Each row is one run of the flow or of the sign-off function checks that decided
 something. Slack is at the slow corner (SS, 0.63 V, 100 C) in ps, hold at the fast
 corner, area is standard-cell area without the macros. A dash means that the stage
-did not produce the figure. The records beside this file give the failing paths or
-report lines, the diagnosis and the fix.
+did not produce the figure, and "(flow)" marks a figure from the flow's own final
+report rather than from the sign-off command. The records beside this file give
+the failing paths or report lines, the diagnosis and the fix.
+
+The RTL was frozen at commit 77b04ff. Every run from signoff-3 on uses it.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +73,73 @@ report lines, the diagnosis and the fix.
      - \-
      - 18,373
      - first_global_route.rst
+   * - closure
+     - 9fd1824
+     - global route; detailed route on pd_d
+     - +31.3 after repair (pd_d)
+     - 0
+     - \-
+     - 0 from pd_b on
+     - 0 (pd_d)
+     - \-
+     - routing_closure.rst
+   * - signoff-1
+     - 9fd1824
+     - GDS, sign-off stopped after the rtl check
+     - +61.2 (flow)
+     - 0
+     - +8.8 (flow)
+     - 0
+     - 0 (router)
+     - \-
+     - first_signoff.rst
+   * - signoff-2
+     - 4c17329
+     - sign-off, SIGNOFF PASS; own checks fail
+     - +37.1
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 14,575
+     - signoff_closure.rst
+   * - signoff-3
+     - 77b04ff
+     - sign-off, SIGNOFF FAIL
+     - +74.3
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 14,138
+     - signoff_closure.rst
+   * - signoff-4
+     - 77b04ff (flow 298a94a)
+     - sign-off, no verdict (out of memory)
+     - +51.2 (flow)
+     - 0
+     - +5.4 (flow)
+     - 0
+     - 0 (router)
+     - 14,199
+     - signoff_closure.rst
+   * - signoff-5
+     - 77b04ff (commit 2b4adcd)
+     - sign-off, SIGNOFF PASS, own checks pass
+     - +64.3
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 14,199
+     - signoff_closure.rst
+   * - mutants-2
+     - 77b04ff (bench at dd678a9)
+     - bench, coverage, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants_freeze.rst

@@ -7,16 +7,16 @@ chebec_rsu,bench_load_start_ns,1666
 chebec_rsu,bench_restore_cycles_per_ray,5.25
 chebec_rsu,bench_restore_outstanding,3
 chebec_rsu,bench_save_first_line_cycles,5
-chebec_rsu,cell_area_um2,14574.6
-chebec_rsu,core_area_um2,67980.6
-chebec_rsu,die_area_um2,70298.9
+chebec_rsu,cell_area_um2,14199.4
+chebec_rsu,core_area_um2,67058.3
+chebec_rsu,die_area_um2,69361
 chebec_rsu,excepted_endpoints,420
 chebec_rsu,exceptions,14
-chebec_rsu,hold_slack_ns,0.007831
+chebec_rsu,hold_slack_ns,0.002497
 chebec_rsu,max_delays_ns,15.943
 chebec_rsu,period_ns,0.943
-chebec_rsu,power_mw,88.4884
-chebec_rsu,setup_slack_ns,0.037064
-chebec_rsu,synth_cells,62217
-chebec_rsu,timed_endpoints,89005
-chebec_rsu,wire_length_um,1.48303e+06
+chebec_rsu,power_mw,81.4888
+chebec_rsu,setup_slack_ns,0.064322
+chebec_rsu,synth_cells,58703
+chebec_rsu,timed_endpoints,89763
+chebec_rsu,wire_length_um,1.42091e+06
