@@ -143,3 +143,13 @@ The RTL was frozen at commit 77b04ff. Every run from signoff-3 on uses it.
      - \-
      - \-
      - mutants_freeze.rst
+   * - formal-91
+     - 77b04ff
+     - proof of mutant 91 against the RTL, PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - mutants_freeze.rst

@@ -26,9 +26,9 @@ mutants survived the bench:
      - ``~local_rst_n`` held at 1 in bank 1's ``bank_busy``
      - open: bank 1's gate stays open, which changes no port
    * - 91 (control)
-     - ``rtl/rsu_mem_if.sv:96``, the case arm for both queue entries valid
-       held off
-     - open: equivalent, see below
+     - ``rtl/rsu_mem_if.sv:96``, the match of the case arm for a push and a
+       pop in the same cycle held at 0
+     - equivalent: proved in formal-91 by ``make prove-mutant-91``
 
 Survivor 3 escaped because the bench checked completion timing only for lone
 restores, which always take context 0, while the mutation tool changes one copy
@@ -56,12 +56,51 @@ design check rejects any reference into the design from the bench, so these
 three stay as survivors. The idle power check shows a gate that never closes only
 as a higher idle figure, and it was not run on these mutants.
 
-Survivor 91 cannot change an output. A push into the memory interface's queue
-needs its second entry free and a pop needs its first entry valid, so a push and a
-pop together happen only with one entry valid, where the arm's result equals the
-default, and the state with only the second entry valid is never reached. This
-was shown by a formal run on ``rsu_mem_if`` with free inputs, which was not
-committed.
+Survivor 91 cannot change an output. The mutation holds the match of the arm
+``2'b11: queue_valid <= 2'b01`` at 0, so a push and a pop in the same cycle fall
+to the default, which keeps ``queue_valid``. A push into the memory interface's
+queue needs its second entry free and a pop needs its first entry valid, so the
+two meet only when the first entry alone is valid. The default then keeps
+``2'b01``, which is the arm's own result, in every state and not only in those
+reached after reset.
+
+Run formal-91 (2026-12-22) proved this with SymbiYosys 0.68, Yosys 0.69 and
+Yices 2.7.0. ``make prove-mutant-91`` (from ``tests/formal/formal.mk``) applies
+``tests/cases/mutant_91.patch`` to a copy of ``rtl/rsu_mem_if.sv`` in the build
+folder. The patch removes the arm, which has the same effect as the mutation.
+The miter ``tests/formal/rsu_mem_if_miter.sv`` drives the RTL as written and the
+mutated copy with the same free inputs, both clocks and ``rst_n`` included, so
+the two are reset alike and any gating of ``request_clk`` is covered. Both start
+from one power-up state, and the miter asserts that every output, the queue's
+valid bits and entries and the other registers agree. The proof is a k-induction
+to depth 4, with the base case and the induction step each proved:
+
+.. code-block:: text
+
+   formal mutant_91: summary: engine_0 (smtbmc yices) returned pass for basecase
+   formal mutant_91: summary: engine_0 (smtbmc yices) returned pass for induction
+   formal mutant_91: DONE (PASS, rc=0)
+   formal mutant_91: PASS, every output and register of the two copies agree in every reachable state
+
+The target fails on a counterexample and also when the proof is undecided. A
+miter without the register assertions, tried by hand, left the induction step
+undecided at depth 2, and the script reported ``FAIL, no proof (status
+'UNKNOWN')``. ``make prove-mutant-91-selftest`` runs the same script on
+``tests/cases/mutant_91_observable.patch``, in which the arm leaves the queue
+full, and passes only when the proof gives a counterexample at ``read_ready``. In
+formal-91 the counterexample starts from a power-up state with one read queued.
+A new read is offered while the port takes the queued read, and at the next edge
+of both clocks the mutated copy holds two entries and drops ``read_ready``:
+
+.. code-block:: text
+
+   formal mutant_91_observable: DONE (FAIL, rc=2)
+   formal mutant_91_observable: differs: queue_valid_equal
+   formal mutant_91_observable: differs: read_ready_equal
+   selftest: prove-mutant-91 failed as expected
+
+The sign-off command still counts 91 as a survivor, because no bench can catch an
+equivalent mutant. The proof took 31 s. It was not run in CI.
 
 .. list-table::
    :header-rows: 1
