@@ -555,6 +555,58 @@ flops. Most of the flops lie in units that ``N`` does not size (run record
 The outline is therefore derived from the synthesized area, not from the planned
 cell count.
 
+Growth in layout
+~~~~~~~~~~~~~~~~
+
+Synthesis at the RTL freeze gives 58,703 standard cells and 10,028 um2 (58,715
+cells with the twelve macros, as synthesis counts them). The routed A0 layout
+holds 87,512 cells and 14,199 um2 of placed logic, which is every instance of LEF
+class CORE, so taps, end caps, tie cells, fill and decap are left out. ``make
+cell-classes`` sorts the cells of a final database by the step that placed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Added by
+     - Cells
+     - Area (um2)
+   * - logic from synthesis, with the scan flops
+     - synthesis, scan swap
+     - 53,953
+     - 10,604
+   * - clock gates
+     - synthesis
+     - 2,872
+     - 922
+   * - port buffers
+     - placement
+     - 3,126
+     - 257
+   * - scan enable tree
+     - placement
+     - 326
+     - 64
+   * - clock tree buffers
+     - clock tree
+     - 538
+     - 132
+   * - setup and slew repair
+     - placement to global route
+     - 19,249
+     - 1,702
+   * - hold cells
+     - repair, global route
+     - 7,448
+     - 519
+
+The scan swap adds about 1,350 um2 and no cell, and repair removes 1,876 of
+synthesis's cells. Setup and slew repair is most of the growth, and 16,972 of its
+cells are already in after placement, mostly on the buses that cross the macro
+field (run record "Size record of the routed A0 layout"). When you size a core
+from a synthesized netlist, expect 1.32 times its cell area at placement and 1.42
+times once routed, and about 1.5 times its cell count.
+
 Floorplan
 ---------
 
@@ -620,6 +672,29 @@ runs much denser than the rest, and each pin face gets a band free of cells. The
 tracker sits in the row gap between banks 1 and 2, just east of the strip and
 beside its pins, which lie on the west edge between those banks. The traversal
 pins follow the banks in row order.
+
+In the placement density map that ``make images`` draws, the east region's cells
+fill its middle, from about y = 95 um to 245 um at 45 to 57% of each 11 um square,
+and its north-east and south-east corners stay empty. The pin placement may use
+the whole east edge, and it puts the memory pins next to their cells, between y =
+96 um and 237 um (``mem_req_data`` 96 to 175 um, ``mem_rsp_data`` 121 to 210 um,
+strobes, address and tags 180 to 237 um). The east region's units are
+the memory interface (80% of its 1,241 instances between y = 125 um and 232 um)
+and the restore contexts (3,583, between 110 um and 243 um), which take the return
+data and drive the request port, so both gather at those pins. The serializer and
+the stack merger were placed mostly in the row gaps and word channels, and the
+command front end in the row gap between banks 0 and 1, below its address pins on
+the north edge (x = 133 um to 169 um). Only the configuration registers reach the
+north end of the region, in its top rows beside the APB pins. The south-east
+corner has neither pins nor a unit, and bank 3's word channel beside it is nearly
+empty too, because that bank's registers were placed in the west strip and the row
+gap between banks 2 and 3. In the west strip, the dense bins hold the banks' port
+registers and push/pop logic, and bank 0's logic lies mostly in the row gap south
+of its macros. The dense top rows of the strip are the fetch-order tracker, whose
+1,293 instances were placed along the north edge above bank 0, under the
+``cmd_slot`` pins (x = 40 um to 111 um), and not in the row gap between banks 1 and
+2 beside its pins at y = 165 um. The first global placement runs without the pins
+and the second goes on from it, so nothing drew the tracker to its pins.
 
 Signal routing uses M2 to M7. Over a macro only M5 to M7 are free, and M6 is the
 only horizontal layer there. Each bank's 512-bit word port (write and read data)

@@ -109,3 +109,18 @@ check-selftest:
 	$(call expect_fail,power_report,POWER_DEF=$(CASES)/no_such.def POWER_SPEF=$(CASES)/no_such.spef POWER_SDC=$(FUNC_SDC) POWER_SAIF=$(CASES)/power_wrong_scope.saif POWER_SCOPE=chebec_rsu_tb/dut POWER_OUT=$(SELFTEST_DIR)/power.rpt $(CHECK_SHELL) scripts/power_report.tcl,power: missing)
 	$(call expect_fail,netlist_from_def,NETLIST_DEF=$(CASES)/no_such.def NETLIST_OUT=$(SELFTEST_DIR)/stitched.v $(CHECK_SHELL) scripts/def_to_verilog.tcl,netlist: missing)
 	@echo "selftest: every check failed on its bad input"
+
+# Standard cells of the final layout by class, as a table in the flow folder
+FINAL_DB ?= $(FLOW_DIR)/6_final.odb
+.PHONY: cell-classes cell-classes-selftest
+cell-classes:
+	@echo "cell-classes: laypnr, log in $(FLOW_DIR)/cell_classes.log"
+	@CELL_CLASSES_DB=$(FINAL_DB) CELL_CLASSES_OUT=$(FLOW_DIR)/cell_classes.rpt $(CHECK_SHELL) scripts/cell_classes.tcl \
+	  > $(FLOW_DIR)/cell_classes.log 2>&1 || { grep "^cell_classes:" $(FLOW_DIR)/cell_classes.log || tail -5 $(FLOW_DIR)/cell_classes.log; exit 1; }
+	@cat $(FLOW_DIR)/cell_classes.rpt
+
+# The classes on a missing database and on an instance that no rule knows
+cell-classes-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	$(call expect_fail,cell_classes_missing,CELL_CLASSES_DB=$(CASES)/no_such.odb CELL_CLASSES_OUT=$(SELFTEST_DIR)/classes.rpt $(CHECK_SHELL) scripts/cell_classes.tcl,cell_classes: missing)
+	$(call expect_fail,cell_classes_unknown,CELL_CLASSES_DB=$(CASES)/cell_classes_unknown.def CELL_CLASSES_OUT=$(SELFTEST_DIR)/classes.rpt $(CHECK_SHELL) scripts/cell_classes.tcl,2 instances fit no class)
