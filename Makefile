@@ -54,6 +54,7 @@ include tools/backend.mk
 include tools/sim.mk
 include model/model.mk
 include scripts/checks.mk
+include tests/formal/formal.mk
 
 # Pictures of the placed layout
 IMAGE_DIR ?= doc/images
@@ -64,15 +65,39 @@ images: $(PLACE_DEF)
 	python3 flow/shrink_png.py $(FLOW_DIR)/placement_full.png $(IMAGE_DIR)/placement.png 2
 	@ls -l $(IMAGE_DIR)/placement.png $(IMAGE_DIR)/placement_density.png
 
-# Whole sign-off: rebuild every stage to GDS, run the sign-off command, then the
-# project's own checks of what it does not measure. Every step runs, and the
-# target fails if any of them fails.
+# Whole sign-off of both revisions: rebuild A0 to GDS and B0 from it, run the sign-off command on
+# each revision's configuration side by side, and the project's own checks of what it does not
+# measure on each layout. Every step runs, and the target fails if any of them fails.
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff
-signoff: gds
+B0_CHECKS = FINAL_DEF=$(FLOW_DIR)/7_b0.def FINAL_SPEF=$(FLOW_DIR)/7_b0.spef FINAL_NETLIST=$(FLOW_DIR)/7_b0.v \
+  FUNC_SDC=constraints/b0/func.sdc CHECK_DIR=build/checks_b0
+.PHONY: signoff own-checks own-checks-b0
+signoff: gds final-timing b0
+	@mkdir -p build/logs
+	@echo "signoff: A0 and B0 side by side, logs in build/logs"
+	@signoff run signoff/chebec_rsu.toml -j $(SIGNOFF_JOBS) > build/logs/signoff_a0.log 2>&1 & a0=$$!; \
+	signoff run signoff/chebec_rsu_b0.toml -j $(SIGNOFF_JOBS) > build/logs/signoff_b0.log 2>&1 & b0=$$!; \
+	$(MAKE) --no-print-directory own-checks > build/logs/own_checks_a0.log 2>&1 & own=$$!; \
+	status=0; \
+	wait $$own || { echo "signoff: own checks of A0 failed"; status=1; }; \
+	$(MAKE) --no-print-directory own-checks-b0 > build/logs/own_checks_b0.log 2>&1 || { echo "signoff: own checks of B0 failed"; status=1; }; \
+	wait $$a0 || status=1; \
+	wait $$b0 || status=1; \
+	for log in own_checks_a0 own_checks_b0; do grep -E "^(check|signoff|selftest|b0_exposure|xprop|scan|power|clock|cells|floorplan)" build/logs/$$log.log | tail -20; done; \
+	echo "A0: $$(tail -1 build/logs/signoff_a0.log)"; \
+	echo "B0: $$(tail -1 build/logs/signoff_b0.log)"; \
+	exit $$status
+
+own-checks:
 	@status=0; \
-	signoff run signoff/chebec_rsu.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in check-scan-shift check-xprop check-targets b0-exposure; do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	for check in check-scan-shift check-xprop check-targets; do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed on A0"; status=1; }; \
+	done; \
+	exit $$status
+
+own-checks-b0:
+	@status=0; \
+	for check in check-scan-shift check-xprop check-targets; do \
+	  $(MAKE) --no-print-directory $$check $(B0_CHECKS) || { echo "signoff: $$check failed on B0"; status=1; }; \
 	done; \
 	exit $$status

@@ -17,14 +17,13 @@ foreach {corner tag} {ss SS ff FF} {
   read_liberty -corner $corner $lib_dir/fakeram7_64x256.lib
 }
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(B0_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
   ICG*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL}
 
 # Free the delay cells for hold repair
-# Each holds more delay than a buffer of its size, so fewer cells go in.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 
 # Time the shift paths too
@@ -33,22 +32,15 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
-# Apply the B0 figures
-# Hold uncertainty rises from 5 to 10 ps and the data transition limit falls from 150 to 110 ps.
-# The clock limit of 80 ps stays.
-set_clock_uncertainty -hold 10 [all_clocks]
-set_max_transition 110 [current_design]
-set_max_transition -clock_path 80 [all_clocks]
-
 set block [ord::get_db_block]
 set reports $flow_dir/eco_b0_reports
 file mkdir $reports
 set stem $flow_dir/7_b0
 
-# Time on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef ${stem}_a0.spef
-read_spef ${stem}_a0.spef
+# Time on the extracted A0 wires
+# The SPEF comes from the same extraction as sign-off's, and each corner reads it, or the fast
+# corner is left without wires.
+foreach corner {ss ff} { read_spef -corner $corner $::env(A0_SPEF) }
 
 proc worst_slack {delay corner} {
   set slacks [lmap path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
@@ -85,14 +77,76 @@ foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} { set_dont_touch [get_nets [$net getName]] }
 }
 
-# Repair slew and hold
-# Only a small margin is kept, because every cell counts against the budget.
+# Repair data transitions at their drivers
+# The slew limit binds at SS, so both corners are loaded here. The margin stays small, because every
+# cell counts against the budget.
+set slew_margin 8
+puts "eco_b0: slew margin $slew_margin%"
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 3 -cap_margin 3
-repair_timing -hold -hold_margin 2
+repair_design -slew_margin $slew_margin -cap_margin 3
+
+# Read the hold and setup slack of the A0 layout
+# This session's timer reads port delays against another reference register than sign-off when two
+# corners are loaded (4 ps apart at FF), so hold is repaired from the flow's final timing, which
+# equals sign-off's endpoint for endpoint. Each list holds the worst 500 endpoints of a clock.
+proc read_ends {files} {
+  set ends [dict create]
+  foreach file $files {
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      lassign $line pin slack
+      if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} { dict set ends $pin $slack }
+    }
+    close $channel
+  }
+  return $ends
+}
+set hold_margin 2.0
+set setup_guard 30.0
+set a0_hold_uncertainty 5.0
+set b0_hold_uncertainty 10.0
+set hold_ends [read_ends [list $::env(A0_TIMING)/func_ff_min_ends.txt $::env(A0_TIMING)/shift_ff_min_ends.txt]]
+set setup_ends [read_ends $::env(A0_TIMING)/func_ss_max_ends.txt]
+set threshold [expr {$hold_margin + $b0_hold_uncertainty - $a0_hold_uncertainty}]
+set listed_max [tcl::mathfunc::max {*}[dict values $hold_ends]]
+if {$listed_max < $threshold + 5} {
+  error "eco_b0: the hold lists end at $listed_max ps, too close to the repair threshold of $threshold ps"
+}
+
+# Delay the late-arriving ends
+# One delay cell goes on each endpoint whose B0 hold slack at FF is under the margin, placed at the
+# receiving pin, unless its setup slack at SS is too small to take it.
+set delay_cell HB1xp67_ASAP7_75t_L
+set delayed 0
+set refused {}
+dict for {pin slack} $hold_ends {
+  if {$slack >= $threshold} continue
+  if {[dict exists $setup_ends $pin] && [dict get $setup_ends $pin] < $setup_guard} {
+    lappend refused "$pin (setup slack [dict get $setup_ends $pin] ps at SS)"
+    continue
+  }
+  if {[llength [get_ports -quiet $pin]]} {
+    lappend refused "$pin (an output port)"
+    continue
+  }
+  incr delayed
+  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -buffer_name b0_hold -net_name b0_hold_net
+}
+puts "eco_b0: $delayed hold ends delayed by one $delay_cell, [llength $refused] refused"
+foreach item $refused { puts "eco_b0: refused $item" }
 source flow/ports.tcl
 keep_port_buffers eco_b0
+
+# Put back the A0 cells that the repairs moved
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $a0_cells $name]} continue
+  lassign [dict get $a0_cells $name] old_master old_x old_y old_orient
+  if {$old_master ne [[$inst getMaster] getName]} continue
+  $inst setOrient $old_orient
+  $inst setLocation $old_x $old_y
+}
 
 # Sort the cells into kept and changed
 proc changed_cells {block a0_cells} {
@@ -186,15 +240,9 @@ close $report
 # Save the B0 layout
 write_db $stem.odb
 write_def $stem.def
+write_verilog $stem.v
+write_verilog -include_pwr_gnd ${stem}_pg.v
 
-# Time the result on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stem.spef
-read_spef $stem.spef
-foreach corner {ss ff} {
-  puts "eco_b0: B0 layout, $corner setup slack [worst_slack max $corner] ps, hold slack [worst_slack min $corner] ps"
-}
-report_check_types -max_slew -max_capacitance -violators > $reports/limits.rpt
 if {$total > $budget} {
   error "eco_b0: $total changed cells exceed the budget of $budget"
 }
