@@ -12,7 +12,15 @@ FINAL_DB := $(FLOW_DIR)/6_final.odb
 FINAL_DEF := $(FLOW_DIR)/6_final.def
 FINAL_GDS := $(FLOW_DIR)/6_final.gds
 FINAL_IMAGE := $(FLOW_DIR)/6_final.png
+FINAL_SPEF := $(FLOW_DIR)/6_final.spef
+FINAL_TIMING := $(FLOW_DIR)/final_reports/timing.txt
+B0_DB := $(FLOW_DIR)/7_b0.odb
 B0_DEF := $(FLOW_DIR)/7_b0.def
+B0_SPEF := $(FLOW_DIR)/7_b0.spef
+B0_GDS := $(FLOW_DIR)/7_b0.gds
+B0_TIMING := $(FLOW_DIR)/b0_reports/timing.txt
+B0_FUNC_SDC := constraints/b0/func.sdc
+B0_SHIFT_SDC := constraints/b0/shift.sdc
 B0_EXPOSURE_DB ?= $(FINAL_DB)
 
 # The tree builder trades skew for slack unless bounded. 40 ps keeps port registers inside the
@@ -34,7 +42,31 @@ define run_layout
 	@grep "^$(3): " $(FLOW_DIR)/$(2).log
 endef
 
-.PHONY: cts repair grt route final gds final-image b0 b0-exposure
+# Time a routed layout in both modes at both corners, side by side: $(1) DEF, $(2) SPEF, $(3) functional
+# SDC, $(4) shift SDC, $(5) report folder, $(6) summary file. The router's own extraction and timer read
+# port delays and wire loads apart from sign-off, so these figures come from OpenROAD's extraction and
+# timer, one corner a session, as sign-off's do.
+TIMING_THREADS ?= 2
+define time_layout
+	@mkdir -p $(5)
+	@echo "timing: OpenROAD, logs in $(5)"
+	@pids=""; \
+	for run in "func ss $(3)" "func ff $(3)" "shift ss $(4)" "shift ff $(4)"; do \
+	  set -- $$run; \
+	  LEF_FILES="$(LEF_FILES)" DEF_FILE=$(1) SPEF_FILE=$(2) SDC_FILE=$$3 MODE=$$1 CORNER=$$2 REPORT_STEM=$(5)/$$1_$$2 \
+	    openroad -threads $(TIMING_THREADS) -exit -no_splash flow/timing.tcl > $(5)/$$1_$$2.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in func_ss func_ff shift_ss shift_ff; do \
+	  grep -q "^timing: " $(5)/$$run.log || { echo "timing: $$run gave no figures"; tail -20 $(5)/$$run.log; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] || exit 1; \
+	grep -h "^timing: " $(5)/func_ss.log $(5)/func_ff.log $(5)/shift_ss.log $(5)/shift_ff.log > $(6); \
+	cat $(6)
+endef
+
+.PHONY: cts repair grt route final gds final-image final-timing b0 b0-exposure
 
 cts: $(CTS_DEF)
 repair: $(REPAIR_DEF)
@@ -42,7 +74,8 @@ grt: $(GRT_DEF)
 route: $(ROUTE_DEF)
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
-b0: $(B0_DEF)
+final-timing: $(FINAL_TIMING)
+b0: $(B0_GDS) $(B0_TIMING)
 final-image: $(FINAL_IMAGE)
 
 # Content checksums of each stage's inputs
@@ -65,10 +98,26 @@ $(FLOW_DIR)/gds.sum: $(FINAL_DEF) FORCE
 	$(call content_sum,$(FINAL_DEF) scripts/merge_gds.py,)
 
 $(FLOW_DIR)/image.sum: $(FINAL_DEF) FORCE
-	$(call content_sum,$(FINAL_DEF) scripts/layout_image.tcl,)
+	$(call content_sum,$(FINAL_DEF) scripts/layout_image.py,)
 
-$(FLOW_DIR)/b0.sum: $(FINAL_DEF) FORCE
-	$(call content_sum,$(FINAL_DB) $(FUNC_SDC) flow/eco_b0.tcl flow/ports.tcl,)
+$(FLOW_DIR)/spef.sum: $(FINAL_DEF) FORCE
+	$(call content_sum,$(FINAL_DEF) flow/extract.tcl,)
+
+$(FLOW_DIR)/timing.sum: $(FINAL_SPEF) FORCE
+	$(call content_sum,$(FINAL_DEF) $(FINAL_SPEF) $(FUNC_SDC) $(SHIFT_SDC) flow/timing.tcl,)
+
+$(FLOW_DIR)/b0.sum: $(FINAL_TIMING) FORCE
+	$(call content_sum,$(FINAL_DB) $(FINAL_SPEF) $(FUNC_SDC) $(B0_FUNC_SDC) $(wildcard $(FLOW_DIR)/final_reports/*_ends.txt) \
+	  flow/eco_b0.tcl flow/ports.tcl,)
+
+$(FLOW_DIR)/b0_spef.sum: $(B0_DEF) FORCE
+	$(call content_sum,$(B0_DEF) flow/extract.tcl,)
+
+$(FLOW_DIR)/b0_timing.sum: $(B0_SPEF) FORCE
+	$(call content_sum,$(B0_DEF) $(B0_SPEF) $(FUNC_SDC) $(SHIFT_SDC) $(B0_FUNC_SDC) $(B0_SHIFT_SDC) flow/timing.tcl,)
+
+$(FLOW_DIR)/b0_gds.sum: $(B0_DEF) FORCE
+	$(call content_sum,$(B0_DEF) scripts/merge_gds.py,)
 
 # Clock tree, macro clock branch and port registers
 $(CTS_DEF): $(FLOW_DIR)/cts.sum
@@ -86,29 +135,59 @@ $(GRT_DEF): $(FLOW_DIR)/grt.sum
 $(ROUTE_DEF): $(FLOW_DIR)/route.sum
 	$(call run_layout,flow/route.tcl,5_route,route,)
 
-# Final database, netlist, parasitics and timing
+# Final database and netlist
 $(FINAL_DEF): $(FLOW_DIR)/final.sum
 	$(call run_layout,flow/final.tcl,6_final,final,)
 
-# GDS from the final DEF and the cell layouts, with the macros as black boxes
-$(FINAL_GDS): $(FLOW_DIR)/gds.sum
-	@echo "gds: KLayout, log in $(FLOW_DIR)/6_final_gds.log"
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) --top chebec_rsu \
+# Parasitics of the final layout, by OpenROAD's extraction
+$(FINAL_SPEF): $(FLOW_DIR)/spef.sum
+	$(call run_extract,$(FINAL_DEF),$@,6_final_spef)
+
+# Final timing in both modes at both corners
+$(FINAL_TIMING): $(FLOW_DIR)/timing.sum
+	$(call time_layout,$(FINAL_DEF),$(FINAL_SPEF),$(FUNC_SDC),$(SHIFT_SDC),$(FLOW_DIR)/final_reports,$@)
+
+# GDS from a DEF and the cell layouts, with the macros as black boxes: $(1) DEF, $(2) log name
+define merge_gds
+	@echo "gds: KLayout, log in $(FLOW_DIR)/$(2).log"
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(1) --top chebec_rsu \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(LEF_FILES) --gds $(GDS_FILES) \
-	  --allow-empty 'fakeram7_64x256' --out $@ > $(FLOW_DIR)/6_final_gds.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/6_final_gds.log; exit 1; }
-	@grep "merge_gds:" $(FLOW_DIR)/6_final_gds.log | tail -3
+	  --allow-empty 'fakeram7_64x256' --out $@ > $(FLOW_DIR)/$(2).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(2).log; exit 1; }
+	@grep "merge_gds:" $(FLOW_DIR)/$(2).log | tail -3
+endef
 
-# Picture of the routed layout
+# Extract a routed DEF in OpenROAD: $(1) DEF, $(2) SPEF, $(3) log name
+define run_extract
+	@echo "extract: OpenROAD, log in $(FLOW_DIR)/$(3).log"
+	@LEF_FILES="$(LEF_FILES)" DEF_FILE=$(1) SPEF_FILE=$(2) \
+	  openroad -threads $(THREADS) -exit -no_splash flow/extract.tcl > $(FLOW_DIR)/$(3).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$(3).log; exit 1; }
+	@grep "^extract: " $(FLOW_DIR)/$(3).log
+endef
+
+$(FINAL_GDS): $(FLOW_DIR)/gds.sum
+	$(call merge_gds,$(FINAL_DEF),6_final_gds)
+
+# Floorplan picture of the final layout: macros, regions, cell density and pins
 $(FINAL_IMAGE): $(FLOW_DIR)/image.sum
-	@echo "image: openroad, log in $(FLOW_DIR)/6_final_image.log"
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ \
-	  openroad -no_init -exit scripts/layout_image.tcl > $(FLOW_DIR)/6_final_image.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/6_final_image.log; exit 1; }
+	@echo "image: KLayout, log in $(FLOW_DIR)/6_final_image.log"
+	$(PYTHON_EXE) scripts/layout_image.py --def $(FINAL_DEF) --lef $(LEF_FILES) --width 300 --out $@ \
+	  > $(FLOW_DIR)/6_final_image.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final_image.log; exit 1; }
+	@grep "layout_image:" $(FLOW_DIR)/6_final_image.log | tail -1
 
-# B0 timing ECO on the routed A0 design
+# B0 timing ECO on the routed A0 design, its parasitics, timing and GDS
 $(B0_DEF): $(FLOW_DIR)/b0.sum
-	$(call run_layout,flow/eco_b0.tcl,7_b0,eco_b0,)
+	$(call run_layout,flow/eco_b0.tcl,7_b0,eco_b0,B0_SDC=$(B0_FUNC_SDC) A0_SPEF=$(FINAL_SPEF) A0_TIMING=$(FLOW_DIR)/final_reports)
+
+$(B0_SPEF): $(FLOW_DIR)/b0_spef.sum
+	$(call run_extract,$(B0_DEF),$@,7_b0_spef)
+
+$(B0_TIMING): $(FLOW_DIR)/b0_timing.sum
+	$(call time_layout,$(B0_DEF),$(B0_SPEF),$(B0_FUNC_SDC),$(B0_SHIFT_SDC),$(FLOW_DIR)/b0_reports,$@)
+
+$(B0_GDS): $(FLOW_DIR)/b0_gds.sum
+	$(call merge_gds,$(B0_DEF),7_b0_gds)
 
 # Cells that B0's figures would touch on any A0 database (B0_EXPOSURE_DB)
 B0_EXPOSURE_NAME = b0_exposure_$(notdir $(basename $(B0_EXPOSURE_DB)))
