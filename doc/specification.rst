@@ -525,8 +525,8 @@ balance the macro pins with the registers.
 Sizes
 -----
 
-Synthesis of the RTL at ``N`` = 2 gives 62,128 cells, the twelve macros
-included, with 18,467 flops, against the planned 48,000 cells and about 16,000
+Synthesis of the frozen RTL at ``N`` = 2 gives 58,715 cells, the twelve macros
+included (58,703 standard cells), with 18,467 flops, against the planned 48,000 cells and about 16,000
 flops. Most of the flops lie in units that ``N`` does not size (run record
 "Synthesis sizing of the restore window"):
 
@@ -632,6 +632,12 @@ placed and the routed design near 48%:
    * - Core at the RTL freeze
      - 10,028 um2 of synthesized cells (58,715 cells), core 211.19 x
        317.52 um, die 215.51 x 321.84 um
+   * - Outline limit
+     - (14,199 um2 of routed cells + 18,673 um2 of macros) / 0.48 = 68,480 um2
+       of core, 213.7 x 320.5 um at 1.5:1, and 2.16 um of pin margin on each
+       side give a die of 218.0 x 324.8 um, about 70,800 um2. The
+       specification's limit (``die_area_um2``) is 71,400 um2, and the die at
+       the RTL freeze is 69,361 um2.
    * - Bank row pitch
      - core height / 4, 79.4 um, with 46.8 um of macro
    * - Widths beside the macro columns
@@ -669,8 +675,9 @@ Banks 0 to 3 lie in rows from north to south. From west to east a row holds:
 
 Region widths are set from the synthesized area of their units, so that no region
 runs much denser than the rest, and each pin face gets a band free of cells. The
-tracker sits in the row gap between banks 1 and 2, just east of the strip and
-beside its pins, which lie on the west edge between those banks. The traversal
+tracker's pins lie on the west edge between banks 1 and 2, and the plan puts the
+tracker in the row gap beside them, just east of the strip. The placer has not
+followed this (see the density map below), and nothing in the flow holds it there. The traversal
 pins follow the banks in row order.
 
 In the placement density map that ``make images`` draws, the east region's cells
