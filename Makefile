@@ -51,6 +51,7 @@ clean-flow:
 
 include tools/flow.mk
 include tools/backend.mk
+include tools/handoff.mk
 include tools/sim.mk
 include model/model.mk
 include scripts/checks.mk
@@ -68,15 +69,19 @@ images: $(PLACE_DEF)
 # Whole sign-off of both revisions: rebuild A0 to GDS and B0 from it, run the sign-off command on
 # each revision's configuration side by side, and the project's own checks of what it does not
 # measure on each layout. Every step runs, and the target fails if any of them fails.
+# SIGNOFF_A0_ARGS and SIGNOFF_B0_ARGS pass options to each run, such as --release, or --record
+# for a revision's first run.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_A0_ARGS ?=
+SIGNOFF_B0_ARGS ?=
 B0_CHECKS = FINAL_DEF=$(FLOW_DIR)/7_b0.def FINAL_SPEF=$(FLOW_DIR)/7_b0.spef FINAL_NETLIST=$(FLOW_DIR)/7_b0.v \
   FUNC_SDC=constraints/b0/func.sdc CHECK_DIR=build/checks_b0
 .PHONY: signoff own-checks own-checks-b0
 signoff: gds final-timing b0
 	@mkdir -p build/logs
 	@echo "signoff: A0 and B0 side by side, logs in build/logs"
-	@signoff run signoff/chebec_rsu.toml -j $(SIGNOFF_JOBS) > build/logs/signoff_a0.log 2>&1 & a0=$$!; \
-	signoff run signoff/chebec_rsu_b0.toml -j $(SIGNOFF_JOBS) > build/logs/signoff_b0.log 2>&1 & b0=$$!; \
+	@signoff run signoff/chebec_rsu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_A0_ARGS) > build/logs/signoff_a0.log 2>&1 & a0=$$!; \
+	signoff run signoff/chebec_rsu_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_B0_ARGS) > build/logs/signoff_b0.log 2>&1 & b0=$$!; \
 	$(MAKE) --no-print-directory own-checks > build/logs/own_checks_a0.log 2>&1 & own=$$!; \
 	status=0; \
 	wait $$own || { echo "signoff: own checks of A0 failed"; status=1; }; \

@@ -3,11 +3,222 @@ Chebec-RSU integration notes
 
 ``chebec_rsu`` is one hard block for each ray core, with twelve
 ``fakeram7_64x256`` macros inside and signal routing up to M7. Its outline is 1.5
-times taller than wide and is fixed at RTL freeze: the die is 215.51 x 321.84 um
-(core 211.19 x 317.52 um), and the specification section "Floorplan" gives how the
-outline is derived. This page lists
-what you need to place it in the ray core. The ports and the protocol are given
-in the Chebec-RSU interface, and the structure in the Chebec-RSU specification.
+times taller than wide and is fixed at RTL freeze: the die is 215.514 x 321.84 um
+and the core 211.194 x 317.52 um, with 2.16 um between them on every side. The
+specification section "Floorplan" gives how the outline is derived. The ports and
+their protocol are given in the Chebec-RSU interface, and the structure behind
+them in the Chebec-RSU specification.
+
+The block is delivered in two revisions. A0 is the routed design. B0 is a timing
+ECO on the routed A0 database with the same RTL, outline, pins, macros, clock tree
+and power grid, so you can swap one for the other without changes to the ray core.
+The section "A0 and B0" lists what differs.
+
+Figures on this page were read from the layout of run signoff-5 (the flow at
+commit f881cdd), which is the signed-off A0 layout.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions into ``build/handoff/a0`` and
+``build/handoff/b0`` (``HANDOFF_DIR`` moves them). It takes each revision's
+layout and parasitics from ``FLOW_DIR`` and its sign-off report from
+``build/signoff``, so run it after ``make signoff``, or after ``make gds
+final-timing b0`` and the sign-off command on each revision. ``make handoff-a0``
+or ``make handoff-b0`` builds one revision alone. A missing input stops the target
+with its name and the command that makes it. A view is made again only when the
+content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``chebec_rsu.gds``
+     - merged layout, with each macro as an empty ``fakeram7_64x256`` cell for
+       the macro's own layout at the chip level
+   * - ``chebec_rsu.odb``
+     - routed database of the layout tool
+   * - ``chebec_rsu.def``
+     - the same routed design as DEF, for tools that cannot read the database
+   * - ``chebec_rsu.v``
+     - routed netlist, macros as black boxes
+   * - ``chebec_rsu.lef``
+     - block abstract: outline, pins, supply straps, obstructions
+   * - ``chebec_rsu_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing models of the ``func`` mode at SS (0.63 V, 100 C), TT (0.70 V,
+       25 C) and FF (0.77 V, 0 C)
+   * - ``chebec_rsu_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - extracted parasitics, named for the three corners
+   * - ``chebec_rsu_func.sdc``, ``chebec_rsu_shift.sdc``
+     - the block's constraints of each mode, as signed off, each in one file
+   * - ``signoff/report.json``
+     - the sign-off report of the revision
+
+The three SPEF files are one and the same extraction, the one that the flow's
+final timing reads. The kit has a single set of extraction rules, so no corner
+has wire values of its own. The cut resistances, which the kit's technology LEF
+lacks, are set before extraction (17.2 ohms a cut on V1 to V3, 11.8 on V4 and
+V5, 8.2 on V6 and V7). On the layout of run signoff-5 this extraction gives
+274.86 pF of wire capacitance, the figure that sign-off reports for its own.
+
+Each timing model is written in a session that loads that corner's libraries and
+no other, because with several corners loaded the fast model takes the slow
+corner's clock-to-output and hides hold misses at the ray core. The models use the
+same LVT and SLVT libraries as the layout, and the macros' single typical view at
+every corner, so the figures that pass through a macro are estimates. They are
+written from the ``func`` constraints without the input driving cell, so that
+your own driver is not counted twice, and they carry no on-chip variation derate,
+so apply the ray core's own. ``make handoff`` checks that every registered output's
+clock-to-output falls from SS to TT to FF. On the layout of run signoff-5 it
+ranges from 155.1 to 796.1 ps at SS, 112.4 to 596.4 ps at TT and 88.3 to 483.4
+ps at FF over 1,919 outputs (late arcs, sharpest clock edge, lightest load).
+
+The abstract blocks each layer that the layout or its macros use (M1 to M7) over
+the whole die, and ``make handoff`` fails if one of them is missing. Route the ray
+core over the block on M8 and M9 only.
+
+The SDC files are the block's own constraints, for timing the block alone. Each
+is written as one file, so the B0 files hold the A0 constraints followed by B0's
+changes. They source the sign-off command's helper ``sdc.tcl``, which sets the
+port delays against the block's mean clock arrival, and they need the routed
+block to find it. Time the ray core with the timing models instead.
+
+``make handoff`` copies a sign-off report only if that report judged the DEF and
+the GDS that it hands off, and it prints the report's verdict.
+
+The A0 views were built with ``make handoff`` from the layout of run signoff-5,
+with its parasitics extracted by the flow's extraction step.
+Their sizes are about 155 MB of GDS, 244 MB of database, 139 MB of DEF, 19 MB of
+netlist, 0.65 MB of LEF, 10 MB for each timing model and 202 MB for each SPEF
+file. The B0 views have not yet been built from a B0 layout.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um shape at the die edge, on M4 on the west
+and east edges and on M5 on the north edge, at least 0.048 um apart. Positions are
+pin centres along the edge, measured from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Inputs
+     - Outputs
+     - Position (um)
+   * - West
+     - M4
+     - ``trv_b0_*``
+     - 306
+     - 302
+     - 241.3 to 282.2
+   * - West
+     - M4
+     - ``trv_b1_*``
+     - 306
+     - 302
+     - 167.1 to 230.3
+   * - West
+     - M4
+     - ``trv_fetch_*``
+     - 20
+     - 7
+     - 164.5 to 165.9
+   * - West
+     - M4
+     - ``trv_b2_*``
+     - 306
+     - 302
+     - 86.4 to 154.9
+   * - West
+     - M4
+     - ``trv_b3_*``
+     - 306
+     - 302
+     - 16.4 to 80.5
+   * - East
+     - M4
+     - ``mem_req_*``
+     - 1
+     - 617
+     - 95.8 to 237.3
+   * - East
+     - M4
+     - ``mem_rsp_*``
+     - 518
+     - 1
+     - 121.0 to 226.6
+   * - North
+     - M5
+     - ``cmd_*``
+     - 91
+     - 28
+     - 40.1 to 169.4
+   * - North
+     - M5
+     - ``apb_*``, with ``apb_pclk`` and ``apb_presetn``
+     - 49
+     - 34
+     - 151.0 to 214.8
+   * - North
+     - M5
+     - ``scan_*``
+     - 26
+     - 24
+     - 0.7 to 210.7
+   * - North
+     - M5
+     - ``rst_n``
+     - 1
+     -
+     - 152.2
+   * - North
+     - M5
+     - ``clk``
+     - 1
+     -
+     - 160.7
+
+The south edge has no pins. Every port is registered at the block edge, within 30
+ps of the mean clock arrival (20.4 ps at SS in run signoff-5).
+
+The block has 24 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 22 hold
+the ``clk`` flops, up to 797 each, and chain 23 the 142 ``apb_pclk`` flops. In
+``shift`` both clocks run at 100 MHz, so a load takes about 8.0 us.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are the block's M7 straps, ten of each, 0.544
+um wide and running north to south from y = 2.151 to 319.689 um. They repeat
+every 21.6 um. ``VSS`` starts at x = 7.288 um and ``VDD`` at x = 8.376 um, so each
+pair is 0.544 um apart. Below them the block has an M5 and M6 mesh, M1 and M2
+rails and M5 straps over every macro.
+
+Connect the ray core's M8 straps to the M7 straps with V7 cuts. The block's own M6
+to M7 cuts are spaced 0.078 um apart because the default via arrays break the cut
+spacing rule, so check your V7 arrays against the same rule.
+
+The block's static drop was 0.51% on each rail in run signoff-5, with its supply
+taken at every M7 strap and 3 mW for each macro. The specification's limit of 3%
+a rail is the block's share. The ray core's own drop adds to it, so the ray core's
+share must leave this 3% free.
+
+Placement around the block
+--------------------------
+
+The abstract obstructs M1 to M7 over the whole die, so nothing of the ray core may
+be placed or routed below M8 inside the outline. The block's rows end 2.16 um
+inside the die edge.
+
+The pin edges are crowded. The west edge carries the 608 pins of bank 0 in about
+41 um, denser than a macro's pin face (about 520 pins in 46.8 um), for which the
+block keeps a band of 3.24 um free of cells. Keep at least the same band free of
+cells outside the west, east and north edges, so that the M4 and M5 pins can be
+reached. The south edge needs no band.
 
 Clocks and resets
 -----------------
@@ -37,47 +248,88 @@ Clocks and resets
      - bypassed by ``scan_mode``
      - released in the block through two flops on ``apb_pclk``
 
-The ``clk`` ports first transfer at the fifth rising edge of ``clk`` after
-``rst_n`` rises, and the APB port in the first ``apb_pclk`` cycle after its
-synchronizer releases. Every ready output falls as soon as its reset is asserted.
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, so you can assert it at any time and release it
+without regard to the clock. Every ready output falls as soon as its reset is
+asserted. The ``clk`` ports first transfer at the fifth rising edge of ``clk``
+after ``rst_n`` rises, and the APB port in the first ``apb_pclk`` cycle after its
+synchronizer releases.
 
 Drive ``rst_n`` together with the reset of the traversal pipeline and of the
 crossbar port that serves the block, because the block expects no transfer from
 before a core reset after it. Either reset can be asserted alone. The specification
 section "Clocks, resets and modes" says what each does to the other domain.
 
-The block's clock tree is built inside it, with the macro clock pins 50 ps early
-at FF (about 85 ps at SS). Treat the block's clock pin as a single sink with the
-insertion delay given in its timing views.
+``clk`` and ``apb_pclk`` are asynchronous. Configuration and status cross between
+them inside the block by request and acknowledge handshakes with held data, so
+the ray core needs no phase or frequency relation between the two clocks and must
+time no path between them. Drive the ``trv_*``, ``cmd_*``, ``mem_*`` and core
+``scan_*`` ports from ``clk`` and the ``apb_*`` ports and the last scan chain
+from ``apb_pclk``.
 
-Pins
-----
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The block's clock tree is built inside it. Its macro clock pins take their edge
+from the tree ahead of the registers, 50 ps early or more at FF, because the macros
+need 50 ps of hold on every input. The table gives the latest arrival at each
+clock pin (with the 5% late derate, from an ideal edge at the block's clock pin)
+and the mean arrival to which the port budgets are referenced (midway between the
+early and the late arrival, averaged over the registers).
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - West
-     - ``trv_b0_*`` to ``trv_b3_*`` in bank order from north to south, with
-       ``trv_fetch_*`` between banks 1 and 2
-   * - East
-     - ``mem_*``
-   * - North
-     - ``cmd_*``, ``apb_*``, ``scan_*``, ``clk``, ``rst_n``
+   * - Corner
+     - ``clk`` registers
+     - ``clk`` macros
+     - ``clk`` mean arrival
+     - ``apb_pclk`` registers
+     - ``apb_pclk`` mean arrival
+   * - SS
+     - 395.1 to 438.0 ps
+     - 293.6 to 322.8 ps
+     - 388.7 ps
+     - 61.1 to 62.8 ps
+     - 57.7 ps
+   * - TT
+     - 296.5 to 332.6 ps
+     - 216.2 to 236.0 ps
+     - 293.5 ps
+     - 46.8 to 48.5 ps
+     - 44.5 ps
+   * - FF
+     - 240.0 to 272.5 ps
+     - 171.8 to 185.3 ps
+     - 239.6 ps
+     - 38.7 to 40.6 ps
+     - 37.1 ps
 
-Every port is registered at the block edge, within 30 ps of the mean clock
-arrival. Supply pins are on M7 straps.
+The arrivals come from the project's clock report (``scripts/clock_report.tcl``)
+on the ``func`` constraints without the driving cell and on the hand-off
+parasitics, and the mean arrival from the constraints' own helper with one
+corner loaded at a time. The timing models give the same tree as clock tree paths
+of the clock pin, without the derate (417.2 ps to the latest register at SS and
+259.5 ps at FF).
 
-The block has 24 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 22 hold
-the ``clk`` flops, up to 797 each, and chain 23 the 142 ``apb_pclk`` flops. In
-``shift`` both clocks run at 100 MHz, so a load takes about 8.0 us.
+Treat the block's clock pin as a single sink with the insertion delay of its
+timing model. Your tree must reach the ray-core registers that face the block at
+the block's mean arrival, which means that the block's clock pin gets its edge
+388.7 ps (SS) to 239.6 ps (FF) before them. A ray-core register that is clocked a
+time *d* after the mean arrival loses *d* of setup on the paths it launches into
+the block and *d* of hold on the paths it captures from the block. A register
+clocked early loses hold and setup the other way round.
 
 Budgets
 -------
 
-Constrain the paths outside the block to these figures at SS 0.63 V 100 C. The
-block meets the rest of the period inside.
+The port delays in the block's constraints are referenced to the mean arrival
+above, not to the clock pin. An input may arrive up to the figure below after the
+edge at the mean arrival. For an output, the ray core has that figure before the
+next edge at the mean arrival for its wire, logic and setup. Both minimum delays
+are 0. An input must therefore hold its value until the edge at the mean arrival,
+and a ray-core register that captures an output must need no hold time past that
+edge. The block meets the rest of the period inside.
 
 .. list-table::
    :header-rows: 1
@@ -95,13 +347,12 @@ block meets the rest of the period inside.
      - 2.0 ns
      - 2.97 ns less setup
    * - ``scan_*``
-     - half the shift period
-     - half the shift period
+     - half the period of their clock
+     - half the period of their clock
 
-Every input is assumed driven by ``BUFx4_ASAP7_75t_L`` and every output loaded
-with 5 fF. The block's static drop is held to 3% a rail, with 3 mW for each
-macro. The ray core's own drop adds to it, so the core's share of its limit must
-leave this 3% free.
+Every input was signed off driven by ``BUFx4_ASAP7_75t_L`` and every output
+loaded with 5 fF. The timing models leave the driver out, so that your own is
+timed instead.
 
 Rules for the environment
 -------------------------
@@ -125,29 +376,49 @@ crossbar keep these rules:
 * Perform the block's memory requests to one line in port order.
 * Send no restore depth above 263.
 
-Hand-off views
---------------
+A0 and B0
+---------
 
-``make`` builds these views of the signed-off database for each revision (A0 and
-B0):
+B0 raises the hold uncertainty and tightens the data transition limit. It keeps
+the pins, macros, clock tree and power grid of A0, and adds or resizes at most 3%
+of the standard cells, so its abstract and pin table are those of A0. Its timing
+models, parasitics, constraints and report are its own, and its constraints
+differ from A0's in the two figures below. The B0 figures are filled in from the
+B0 sign-off run recorded in runs/.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - merged layout with the macros' layouts
-   * - LEF
-     - block abstract: outline, pins, obstructions on M1 to M7
-   * - Liberty
-     - timing views at SS and FF for ``func``
-   * - Verilog
-     - routed netlist, macros as black boxes
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - the block's constraints by mode, for ``func`` and ``shift``
-
-Timing that rests on the macros' typical-only view is an estimate, and the
-timing views say so.
+   * - Item
+     - A0
+     - B0
+   * - Hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - Data transition limit
+     - 150 ps
+     - 110 ps
+   * - Clock transition limit
+     - 80 ps
+     - 80 ps
+   * - Pins, macros, clock tree, power grid
+     - as above
+     - as A0
+   * - Standard cells added or resized against A0
+     - none
+     - see runs/ (B0 sign-off)
+   * - Placed cells
+     - 87,526 (signoff-5)
+     - see runs/ (B0 sign-off)
+   * - Setup slack at SS
+     - +64.3 ps (signoff-5)
+     - see runs/ (B0 sign-off)
+   * - Hold slack at FF
+     - +2.5 ps (signoff-5)
+     - see runs/ (B0 sign-off)
+   * - ``clk`` mean arrival at SS and FF
+     - 388.7 ps and 239.6 ps
+     - see runs/ (B0 sign-off)
+   * - Sign-off verdict
+     - SIGNOFF PASS (signoff-5)
+     - see runs/ (B0 sign-off)
