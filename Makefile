@@ -102,7 +102,7 @@ own-checks:
 
 own-checks-b0:
 	@status=0; \
-	for check in check-scan-shift check-xprop check-targets; do \
+	for check in check-scan-shift check-xprop check-targets check-frozen-grid; do \
 	  $(MAKE) --no-print-directory $$check $(B0_CHECKS) || { echo "signoff: $$check failed on B0"; status=1; }; \
 	done; \
 	exit $$status

@@ -10,7 +10,7 @@ FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 FUNC_SDC ?= constraints/func.sdc
 HOLD_LOGS ?= $(wildcard $(FLOW_DIR)/*.log)
 
-.PHONY: check-floorplan check-scan-shift check-xprop check-targets check-utilization check-cells check-clock-tree \
+.PHONY: check-frozen-grid check-floorplan check-scan-shift check-xprop check-targets check-utilization check-cells check-clock-tree \
   check-idle-power check-selftest
 
 # Floorplan and scan targets of the placed design
@@ -32,6 +32,12 @@ endif
 check-scan-shift: $(SCAN_NETLIST)
 	python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --work $(CHECK_DIR)/scan/sim \
 	  $(if $(SCAN_SIM_COMMAND),--command "$(SCAN_SIM_COMMAND)")
+
+# Power grid and macros of B0 against the A0 layout, which the sign-off command does not compare
+FROZEN_START ?= $(FLOW_DIR)/6_final.def
+FROZEN_FINAL ?= $(FLOW_DIR)/7_b0.def
+check-frozen-grid:
+	python3 scripts/check_frozen_grid.py --start $(FROZEN_START) --final $(FROZEN_FINAL)
 
 # Control outputs known after reset, on the RTL and the final netlist
 check-xprop: xprop-rtl xprop-netlist
@@ -95,6 +101,9 @@ check-selftest:
 	$(call expect_fail,scan_shift,python3 scripts/scan_shift_sim.py --netlist $(CASES)/scan_broken.v --work $(SELFTEST_DIR)/scan,chain 4 shifts wrongly)
 	$(if $(SCAN_SIM_COMMAND),$(call expect_fail,scan_shift_simulator,python3 scripts/scan_shift_sim.py --netlist $(CASES)/scan_broken.v --work $(SELFTEST_DIR)/scan_simulator --command "$(SCAN_SIM_COMMAND)",chain 4 shifts wrongly))
 	$(call expect_fail,scan_trace,python3 scripts/scan_shift_sim.py --netlist $(CASES)/scan_broken.v --work $(SELFTEST_DIR)/scan,chain 7 is broken in the netlist)
+	$(call expect_fail,frozen_grid_missing,python3 scripts/check_frozen_grid.py --start $(CASES)/frozen_start.def --final $(CASES)/no_such.def,missing input)
+	$(call expect_fail,frozen_grid_wires,python3 scripts/check_frozen_grid.py --start $(CASES)/frozen_start.def --final $(CASES)/frozen_changed.def,SPECIALNETS differs)
+	$(call expect_fail,frozen_grid_macro,python3 scripts/check_frozen_grid.py --start $(CASES)/frozen_start.def --final $(CASES)/frozen_changed.def,u_ray.u_macro moved)
 	$(call expect_fail,cell_models,python3 scripts/cell_models.py --netlist $(CASES)/cells_unknown.v --out $(SELFTEST_DIR)/cells.v,is in no LEF)
 	$(call expect_fail,xprop,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) xprop-rtl CHECK_DIR=$(SELFTEST_DIR) XPROP_DUT_FILES="rtl/rsu_pkg.sv $(CASES)/xprop_unreset_valid.sv",mem_req_valid is x)
 	$(call expect_fail,cells_slvt,python3 scripts/check_cell_targets.py --def $(CASES)/cells_bad.def,SLVT cells are 40.0% of cells)
@@ -108,6 +117,7 @@ check-selftest:
 	$(call expect_fail,power_ratio,python3 scripts/check_idle_power.py check --load $(CASES)/power_load.rpt --idle $(CASES)/power_idle.rpt,over 15%)
 	$(call expect_fail,power_report,POWER_DEF=$(CASES)/no_such.def POWER_SPEF=$(CASES)/no_such.spef POWER_SDC=$(FUNC_SDC) POWER_SAIF=$(CASES)/power_wrong_scope.saif POWER_SCOPE=chebec_rsu_tb/dut POWER_OUT=$(SELFTEST_DIR)/power.rpt $(CHECK_SHELL) scripts/power_report.tcl,power: missing)
 	$(call expect_fail,netlist_from_def,NETLIST_DEF=$(CASES)/no_such.def NETLIST_OUT=$(SELFTEST_DIR)/stitched.v $(CHECK_SHELL) scripts/def_to_verilog.tcl,netlist: missing)
+	@$(MAKE) --no-print-directory cell-classes-selftest CHECK_DIR=$(CHECK_DIR)
 	@echo "selftest: every check failed on its bad input"
 
 # Standard cells of the final layout by class, as a table in the flow folder
