@@ -91,7 +91,7 @@ The A0 views were built with ``make handoff`` from the layout of run signoff-5,
 with its parasitics extracted by the flow's extraction step.
 Their sizes are about 155 MB of GDS, 244 MB of database, 139 MB of DEF, 19 MB of
 netlist, 0.65 MB of LEF, 10 MB for each timing model and 202 MB for each SPEF
-file. The B0 views have not yet been built from a B0 layout.
+file. The B0 views are built the same way from the B0 layout.
 
 Pins
 ----
@@ -383,8 +383,8 @@ B0 raises the hold uncertainty and tightens the data transition limit. It keeps
 the pins, macros, clock tree and power grid of A0, and adds or resizes at most 3%
 of the standard cells, so its abstract and pin table are those of A0. Its timing
 models, parasitics, constraints and report are its own, and its constraints
-differ from A0's in the two figures below. The B0 figures are filled in from the
-B0 sign-off run recorded in runs/.
+differ from A0's in the two figures below. The B0 figures come from run
+signoff-b0-1 (run record "B0 stepping").
 
 .. list-table::
    :header-rows: 1
@@ -406,19 +406,22 @@ B0 sign-off run recorded in runs/.
      - as A0
    * - Standard cells added or resized against A0
      - none
-     - see runs/ (B0 sign-off)
+     - 118 added (85 slew buffers, 33 delay cells), 404 resized
    * - Placed cells
      - 87,526 (signoff-5)
-     - see runs/ (B0 sign-off)
+     - 87,644 (signoff-b0-1)
    * - Setup slack at SS
      - +64.3 ps (signoff-5)
-     - see runs/ (B0 sign-off)
+     - +64.3 ps (signoff-b0-1)
    * - Hold slack at FF
-     - +2.5 ps (signoff-5)
-     - see runs/ (B0 sign-off)
+     - +2.5 ps (signoff-5), with 5 ps of uncertainty
+     - +0.9 ps (signoff-b0-1), with 10 ps of uncertainty
    * - ``clk`` mean arrival at SS and FF
      - 388.7 ps and 239.6 ps
-     - see runs/ (B0 sign-off)
+     - the same, since the clock tree is unchanged
+   * - Worst data transition at SS
+     - 132.7 ps (signoff-5)
+     - 103.8 ps (signoff-b0-1)
    * - Sign-off verdict
      - SIGNOFF PASS (signoff-5)
-     - see runs/ (B0 sign-off)
+     - SIGNOFF PASS (signoff-b0-1)

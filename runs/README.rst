@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off function checks that decided
-something. Slack is at the slow corner (SS, 0.63 V, 100 C) in ps, hold at the fast
+Each row is one run of the flow, of the sign-off command or of one of the project's
+own checks that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) in ps, hold at the fast
 corner, area is standard-cell area without the macros. A dash means that the stage
 did not produce the figure, and "(flow)" marks a figure from the flow's own final
 report rather than from the sign-off command. The records beside this file give
@@ -153,3 +153,53 @@ The RTL was frozen at commit 77b04ff. Every run from signoff-3 on uses it.
      - \-
      - \-
      - mutants_freeze.rst
+   * - size-1
+     - 77b04ff (layout of signoff-5)
+     - cell classes of the final database
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 14,199
+     - size_record.rst
+   * - corr-1
+     - 77b04ff (layout of signoff-5)
+     - timing comparison with sign-off, endpoint by endpoint
+     - +64.3
+     - 0
+     - +2.5
+     - \-
+     - \-
+     - 14,199
+     - hold_correlation.rst
+   * - b0-trial
+     - 77b04ff (scripts e242167)
+     - B0 ECO, routed, flow timing with B0 constraints
+     - +64.3
+     - 0
+     - +0.9 (B0)
+     - \-
+     - 0 (router)
+     - 14,207
+     - b0_stepping.rst
+   * - signoff-6
+     - 77b04ff (commit b61a13a)
+     - make signoff, A0 with --release: no verdict (out of memory)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 14,199
+     - release.rst
+   * - signoff-b0-1
+     - 77b04ff (commit b61a13a)
+     - make signoff, B0 with --record: SIGNOFF PASS, own checks pass
+     - +64.3
+     - 0
+     - +0.9 (B0)
+     - 0
+     - 0
+     - 14,207
+     - b0_stepping.rst
