@@ -203,3 +203,13 @@ The RTL was frozen at commit 77b04ff. Every run from signoff-3 on uses it.
      - 0
      - 14,207
      - b0_stepping.rst
+   * - signoff-7
+     - 77b04ff (commit 8cf32fc)
+     - make signoff, A0 with --release: SIGNOFF PASS, own checks pass on A0 and B0; B0's --release run stopped for memory
+     - +64.3
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 14,199
+     - release.rst
