@@ -67,27 +67,42 @@ images: $(PLACE_DEF)
 	@ls -l $(IMAGE_DIR)/placement.png $(IMAGE_DIR)/placement_density.png
 
 # Whole sign-off of both revisions: rebuild A0 to GDS and B0 from it, run the sign-off command on
-# each revision's configuration side by side, and the project's own checks of what it does not
-# measure on each layout. Every step runs, and the target fails if any of them fails.
+# each revision's configuration, and the project's own checks of what it does not measure on each
+# layout. Every step runs, and the target fails if any of them fails.
+# The two sign-off commands run one after the other, B0 first: in their first hour (rule, layout,
+# simulation and mutant checks) each command reached about 27 GB with its workers, so two side by
+# side exhausted the machine's 47 GB (run signoff-7). SIGNOFF_SIDE_BY_SIDE=1 starts both at once on
+# a machine with twice the memory. The own checks run beside the first command.
 # SIGNOFF_A0_ARGS and SIGNOFF_B0_ARGS pass options to each run, such as --release, or --record
 # for a revision's first run.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_A0_ARGS ?=
 SIGNOFF_B0_ARGS ?=
+SIGNOFF_SIDE_BY_SIDE ?= 0
+SIGNOFF_A0 = signoff run signoff/chebec_rsu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_A0_ARGS) > build/logs/signoff_a0.log 2>&1
+SIGNOFF_B0 = signoff run signoff/chebec_rsu_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_B0_ARGS) > build/logs/signoff_b0.log 2>&1
 B0_CHECKS = FINAL_DEF=$(FLOW_DIR)/7_b0.def FINAL_SPEF=$(FLOW_DIR)/7_b0.spef FINAL_NETLIST=$(FLOW_DIR)/7_b0.v \
   FUNC_SDC=constraints/b0/func.sdc CHECK_DIR=build/checks_b0
 .PHONY: signoff own-checks own-checks-b0
 signoff: gds final-timing b0
-	@mkdir -p build/logs
-	@echo "signoff: A0 and B0 side by side, logs in build/logs"
-	@signoff run signoff/chebec_rsu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_A0_ARGS) > build/logs/signoff_a0.log 2>&1 & a0=$$!; \
-	signoff run signoff/chebec_rsu_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_B0_ARGS) > build/logs/signoff_b0.log 2>&1 & b0=$$!; \
-	$(MAKE) --no-print-directory own-checks > build/logs/own_checks_a0.log 2>&1 & own=$$!; \
-	status=0; \
-	wait $$own || { echo "signoff: own checks of A0 failed"; status=1; }; \
-	$(MAKE) --no-print-directory own-checks-b0 > build/logs/own_checks_b0.log 2>&1 || { echo "signoff: own checks of B0 failed"; status=1; }; \
-	wait $$a0 || status=1; \
-	wait $$b0 || status=1; \
+	@mkdir -p build/logs && rm -f build/logs/own_checks_a0.rc build/logs/own_checks_b0.rc
+	@status=0; \
+	{ $(MAKE) --no-print-directory own-checks > build/logs/own_checks_a0.log 2>&1; echo $$? > build/logs/own_checks_a0.rc; \
+	  $(MAKE) --no-print-directory own-checks-b0 > build/logs/own_checks_b0.log 2>&1; echo $$? > build/logs/own_checks_b0.rc; } & own=$$!; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	  echo "signoff: A0 and B0 side by side, logs in build/logs"; \
+	  $(SIGNOFF_A0) & a0=$$!; $(SIGNOFF_B0) & b0=$$!; \
+	  wait $$a0 || status=1; wait $$b0 || status=1; \
+	else \
+	  echo "signoff: B0, then A0, logs in build/logs"; \
+	  $(SIGNOFF_B0) || status=1; \
+	  $(SIGNOFF_A0) || status=1; \
+	fi; \
+	wait $$own; \
+	for rev in a0 b0; do \
+	  rc=$$(cat build/logs/own_checks_$$rev.rc 2>/dev/null || echo missing); \
+	  [ "$$rc" = 0 ] || { echo "signoff: own checks of $$rev failed ($$rc)"; status=1; }; \
+	done; \
 	for log in own_checks_a0 own_checks_b0; do grep -E "^(check|signoff|selftest|b0_exposure|xprop|scan|power|clock|cells|floorplan)" build/logs/$$log.log | tail -20; done; \
 	echo "A0: $$(tail -1 build/logs/signoff_a0.log)"; \
 	echo "B0: $$(tail -1 build/logs/signoff_b0.log)"; \
