@@ -15,7 +15,8 @@ and power grid, so you can swap one for the other without changes to the ray cor
 The section "A0 and B0" lists what differs.
 
 Figures on this page were read from the layout of run signoff-5 (the flow at
-commit f881cdd), which is the signed-off A0 layout.
+commit f881cdd). Release 1.0 (commit 5d1e9d5, run signoff-9) rebuilt that A0
+layout byte for byte, so the figures hold for the release.
 
 Hand-off views
 --------------
@@ -87,11 +88,12 @@ block to find it. Time the ray core with the timing models instead.
 ``make handoff`` copies a sign-off report only if that report judged the DEF and
 the GDS that it hands off, and it prints the report's verdict.
 
-The A0 views were built with ``make handoff`` from the layout of run signoff-5,
-with its parasitics extracted by the flow's extraction step.
+The release views of both revisions were built with ``make handoff`` in the
+checkout of run signoff-9, from its layouts and sign-off reports, with their
+parasitics extracted by the flow's extraction step.
 Their sizes are about 155 MB of GDS, 244 MB of database, 139 MB of DEF, 19 MB of
 netlist, 0.65 MB of LEF, 10 MB for each timing model and 202 MB for each SPEF
-file. The B0 views are built the same way from the B0 layout.
+file.
 
 Pins
 ----
@@ -383,8 +385,10 @@ B0 raises the hold uncertainty and tightens the data transition limit. It keeps
 the pins, macros, clock tree and power grid of A0, and adds or resizes at most 3%
 of the standard cells, so its abstract and pin table are those of A0. Its timing
 models, parasitics, constraints and report are its own, and its constraints
-differ from A0's in the two figures below. The B0 figures come from run
-signoff-b0-1 (run record "B0 stepping").
+differ from A0's in the two figures below. The cell, slack, transition and
+verdict figures come from run signoff-9, the release run (run record "Whole sign-off of both revisions and
+release 1.0"), the clock arrival from the section "Clock insertion"; the run
+record "B0 stepping" explains B0's changes.
 
 .. list-table::
    :header-rows: 1
@@ -408,20 +412,20 @@ signoff-b0-1 (run record "B0 stepping").
      - none
      - 118 added (85 slew buffers, 33 delay cells), 404 resized
    * - Placed cells
-     - 87,526 (signoff-5)
-     - 87,644 (signoff-b0-1)
+     - 87,526 (signoff-9)
+     - 87,644 (signoff-9)
    * - Setup slack at SS
-     - +64.3 ps (signoff-5)
-     - +64.3 ps (signoff-b0-1)
+     - +64.3 ps (signoff-9)
+     - +64.3 ps (signoff-9)
    * - Hold slack at FF
-     - +2.5 ps (signoff-5), with 5 ps of uncertainty
-     - +0.9 ps (signoff-b0-1), with 10 ps of uncertainty
+     - +2.5 ps (signoff-9), with 5 ps of uncertainty
+     - +0.9 ps (signoff-9), with 10 ps of uncertainty
    * - ``clk`` mean arrival at SS and FF
      - 388.7 ps and 239.6 ps
      - the same, since the clock tree is unchanged
    * - Worst data transition at SS
-     - 132.7 ps (signoff-5)
-     - 103.8 ps (signoff-b0-1)
+     - 132.7 ps (signoff-9)
+     - 103.8 ps (signoff-9)
    * - Sign-off verdict
-     - SIGNOFF PASS (signoff-5)
-     - SIGNOFF PASS (signoff-b0-1)
+     - SIGNOFF PASS with the release bars (signoff-9)
+     - SIGNOFF PASS with the release bars (signoff-9)

@@ -9,6 +9,8 @@ report rather than from the sign-off command. The records beside this file give
 the failing paths or report lines, the diagnosis and the fix.
 
 The RTL was frozen at commit 77b04ff. Every run from signoff-3 on uses it.
+Release 1.0 is commit 5d1e9d5, which run signoff-9 signed off for both
+revisions (release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -212,4 +214,24 @@ The RTL was frozen at commit 77b04ff. Every run from signoff-3 on uses it.
      - 0
      - 0
      - 14,199
+     - release.rst
+   * - signoff-8
+     - 77b04ff (commit 5d1e9d5)
+     - make signoff, B0 then A0, both with --release: own checks pass on A0 and B0; no verdict (machine shut down)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release.rst
+   * - signoff-9
+     - 77b04ff (commit 5d1e9d5)
+     - make signoff, B0 then A0, both with --release: SIGNOFF PASS for B0 and A0, own checks pass on both (release 1.0)
+     - +64.3 (A0 and B0)
+     - 0
+     - +2.5 (A0), +0.9 (B0)
+     - 0
+     - 0
+     - 14,199 (A0), 14,207 (B0)
      - release.rst

@@ -133,6 +133,12 @@ places and orientations. The hold-buffer count above includes the
 33 B0 delay cells, which the cell targets check counts from commit e868e1e on;
 the run itself printed 7,448 cells and 3.65%.
 
+Release 1.0 repeated B0's sign-off with the release bars in run signoff-9 (``make
+signoff`` at commit 5d1e9d5, on the same B0 DEF byte for byte): ``SIGNOFF PASS
+chebec_rsu_b0: 30 passed``, every figure within the record above, and the own
+checks passed on the B0 layout, its frozen grid and macros included (run record
+"Whole sign-off of both revisions and release 1.0").
+
 The FF hold margin of B0 is thin (0.9 ps), because endpoints just above the 2 ps
 threshold in A0's lists lost up to 1.1 ps to the transition repair, which resized
 some of the hold cells on their paths. A second round from B0's own timing lists
