@@ -8,6 +8,15 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+SYNTH_SDC = $(FUNC_SDC)
+LAYOUT_SETTINGS :=
+ECO_SETTINGS :=
+
+# Settings of a derivative layout of the same design, in its own flow folder
+VARIANT ?=
+ifeq ($(VARIANT),compact)
+include flow/compact.mk
+endif
 
 SYNTH_DIR := $(FLOW_DIR)/synth
 SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
@@ -15,7 +24,8 @@ FLOORPLAN_DB := $(FLOW_DIR)/2_floorplan.odb
 PLACE_DB := $(FLOW_DIR)/3_place.odb
 PLACE_DEF := $(FLOW_DIR)/3_place.def
 
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/setup.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/setup.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
+  flow/tracker_fence.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/setup.tcl flow/pins.tcl flow/scan_stitch.tcl
 
 .PHONY: all synth floorplan place equivalence images clean-flow
@@ -36,13 +46,13 @@ define content_sum
 endef
 
 $(FLOW_DIR)/synth.sum: FORCE
-	$(call content_sum,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl,restore_outstanding=$(RESTORE_OUTSTANDING))
+	$(call content_sum,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl,restore_outstanding=$(RESTORE_OUTSTANDING))
 
 $(FLOW_DIR)/floorplan.sum: $(SYNTH_NETLIST) FORCE
-	$(call content_sum,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),)
+	$(call content_sum,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOORPLAN_SCRIPTS),$(LAYOUT_SETTINGS))
 
 $(FLOW_DIR)/place.sum: $(FLOORPLAN_DB) FORCE
-	$(call content_sum,$(FLOORPLAN_DB) $(FUNC_SDC) $(PLACE_SCRIPTS),)
+	$(call content_sum,$(FLOORPLAN_DB) $(FUNC_SDC) $(PLACE_SCRIPTS),$(LAYOUT_SETTINGS))
 
 FORCE:
 
@@ -56,6 +66,11 @@ include tools/sim.mk
 include model/model.mk
 include scripts/checks.mk
 include tests/formal/formal.mk
+
+# Compact derivative through its closing ECO and final timing, in its own flow folder
+.PHONY: compact
+compact:
+	$(MAKE) --no-print-directory VARIANT=compact eco
 
 # Pictures of the placed layout
 IMAGE_DIR ?= doc/images

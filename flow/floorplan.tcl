@@ -36,6 +36,13 @@ set site_width 0.054
 set core_width [expr {ceil(sqrt($core_area / 1.5) / $site_width) * $site_width}]
 # Round the height to eight rows, a multiple of the M4 pitch too, so that the macro rows stay on it
 set core_height [expr {ceil(1.5 * $core_width / 2.16) * 2.16}]
+
+# Take a fixed outline where the settings give one
+# The compact derivative's core is derived in the specification from A0's routed area, not from
+# the synthesized one, and its height is whole rows rounded down so that the die keeps its limit.
+if {[info exists ::env(CORE_SIZE)]} {
+  lassign [split $::env(CORE_SIZE) ,] core_width core_height
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
   $cell_area $macro_area $core_width $core_height]
 
@@ -63,6 +70,12 @@ source flow/pdn.tcl
 
 # Scan flops
 source flow/scan_swap.tcl
+
+# Fence the fetch-order tracker where the settings ask for it
+# The scan swap makes new flops, so the fence is drawn after it.
+if {[info exists ::env(TRACKER_FENCE_DENSITY)]} {
+  source flow/tracker_fence.tcl
+}
 
 write_db $flow_dir/2_floorplan.odb
 write_def $flow_dir/2_floorplan.def

@@ -22,6 +22,13 @@ set row_pitch [expr {($core_top - $core_bottom) / 4.0}]
 
 # Snap x to the M5 pitch and the site, y to the M4 pitch and the rows, so that macro pins sit on tracks
 proc snap {value step} { expr {round($value / $step) * $step} }
+
+# Take the region widths from the settings where given
+# The compact derivative sizes its west strip and word channel from A0's measured cell area per
+# region, and the east region takes the rest.
+if {[info exists ::env(REGION_WIDTHS)]} {
+  lassign [split $::env(REGION_WIDTHS) ,] strip_width channel_width
+}
 set stack_x [snap [expr {$core_left + $strip_width}] 0.432]
 set ray_x [expr {$stack_x + $macro_width}]
 set state_x [snap [expr {$ray_x + $macro_width + $channel_width}] 0.432]
@@ -31,10 +38,20 @@ puts [format "floorplan: strip %.1f um, channel %.1f um, east region %.1f um, ro
 
 # Place banks 0 to 3 from north to south: stack R0 facing the strip, ray MY back to back
 # with it facing the word channel, state R0 facing the channel from the east
+# The settings may give the space above each bank's macro row instead, from north to south; the
+# last bank's row then takes what is left below it.
+set row_spaces {}
+if {[info exists ::env(ROW_SPACES)]} { set row_spaces [split $::env(ROW_SPACES) ,] }
 set macro_rows {}
+set row_top $core_top
 for {set bank 0} {$bank < 4} {incr bank} {
-  set row_top [expr {$core_top - $bank * $row_pitch}]
-  set y [snap [expr {$row_top - ($row_pitch + $macro_height) / 2.0}] 2.16]
+  if {[llength $row_spaces]} {
+    set y [snap [expr {$row_top - [lindex $row_spaces $bank] - $macro_height}] 2.16]
+    set row_top $y
+  } else {
+    set row_top [expr {$core_top - $bank * $row_pitch}]
+    set y [snap [expr {$row_top - ($row_pitch + $macro_height) / 2.0}] 2.16]
+  }
   dict set macro_rows $bank [list $y [expr {$y + $macro_height}]]
   foreach {role x orient} [list stack $stack_x R0 ray $ray_x MY state $state_x R0] {
     set inst [dict get $macros $bank $role]

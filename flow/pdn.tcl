@@ -6,11 +6,15 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Core grid: M1 and M2 rails, M5 and M6 mesh, M7 straps that carry the block pins
+# The settings may space the M6 straps wider. M6 is the only horizontal layer over the macros, and
+# in the compact derivative every strap pair takes tracks from the buses that cross the macro field.
+set m6_pitch 5.4
+if {[info exists ::env(PDN_M6_PITCH)]} { set m6_pitch $::env(PDN_M6_PITCH) }
 define_pdn_grid -name core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -18,7 +18,17 @@ source flow/scan_stitch.tcl
 # Place again, timing driven, with the chains and the scan_en tree in. Go on from the first
 # placement and leave registers where the wires put them, because spreading registers along
 # the late paths scatters each bank's flops over the whole die.
-global_placement -timing_driven -incremental -skip_register_spreading -density $density
+# The settings may keep the placer's own buffering and sizing out of the netlist, so that the
+# repairs after placement alone size it, and may have sizing give slack beyond the target back
+# for area.
+set placement_args {}
+if {[info exists ::env(SPEND_SLACK)]} {
+  set_opt_config -spend_slack $::env(SPEND_SLACK)
+}
+if {[info exists ::env(PLACE_KEEP_RESIZE)]} {
+  lappend placement_args -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE)
+}
+global_placement -timing_driven -incremental -skip_register_spreading -density $density {*}$placement_args
 
 # Give every input and output port a buffer of its own, so that no port drives or sees logic directly
 buffer_ports

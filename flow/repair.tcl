@@ -49,6 +49,9 @@ set hold_margin 10
 if {[info exists ::env(SLEW_MARGIN)]} { set slew_margin $::env(SLEW_MARGIN) }
 if {[info exists ::env(HOLD_SLACK_MARGIN)]} { set hold_margin $::env(HOLD_SLACK_MARGIN) }
 puts "repair: slew margin $slew_margin%, hold margin $hold_margin ps, setup margin $setup_margin ps"
+if {[info exists ::env(SPEND_SLACK)]} {
+  set_opt_config -spend_slack $::env(SPEND_SLACK)
+}
 
 # Repair slew, load and fanout
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
@@ -70,6 +73,12 @@ foreach name $before { dict set known $name 1 }
 set hold_cells {}
 foreach inst [$block getInsts] {
   if {![dict exists $known [$inst getName]]} { lappend hold_cells $inst }
+}
+
+# Repair slew again where the settings ask for it
+# Delay cells on the wide buses slow their nets' edges, which a 110 ps limit does not leave room for.
+if {[info exists ::env(SLEW_AFTER_HOLD)]} {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 
 # Put back any port buffer that the repairs rebuilt away

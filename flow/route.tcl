@@ -69,7 +69,11 @@ if {$global_stage} {
   set setup_margin 10
   set hold_margin 10
   if {[info exists ::env(SLEW_MARGIN)]} { set slew_margin $::env(SLEW_MARGIN) }
+  if {[info exists ::env(ROUTE_SLEW_MARGIN)]} { set slew_margin $::env(ROUTE_SLEW_MARGIN) }
   if {[info exists ::env(HOLD_SLACK_MARGIN)]} { set hold_margin $::env(HOLD_SLACK_MARGIN) }
+  if {[info exists ::env(SPEND_SLACK)]} {
+    set_opt_config -spend_slack $::env(SPEND_SLACK)
+  }
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   # As in the repair stage, setup repair leaves the port buffers alone
@@ -78,6 +82,9 @@ if {$global_stage} {
   repair_timing -setup -setup_margin $setup_margin
   hold_port_buffers 0
   repair_timing -hold -hold_margin $hold_margin
+  if {[info exists ::env(SLEW_AFTER_HOLD)]} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  }
   keep_port_buffers route
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

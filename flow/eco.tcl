@@ -1,10 +1,12 @@
-# B0 timing ECO
+# Timing ECO on a routed layout
+
+set label $::env(ECO_LABEL)
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set flow_dir $::env(FLOW_DIR)
 
-# Load the routed A0 design at both corners
+# Load the routed design at both corners
 read_db $flow_dir/6_final.odb
 define_corners ss ff
 foreach {corner tag} {ss SS ff FF} {
@@ -17,7 +19,7 @@ foreach {corner tag} {ss SS ff FF} {
   read_liberty -corner $corner $lib_dir/fakeram7_64x256.lib
 }
 set ::clock_tree_built 1
-read_sdc $::env(B0_SDC)
+read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
@@ -33,14 +35,14 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 set block [ord::get_db_block]
-set reports $flow_dir/eco_b0_reports
+set reports $flow_dir/${label}_reports
 file mkdir $reports
-set stem $flow_dir/7_b0
+set stem $flow_dir/$::env(ECO_STEM)
 
-# Time on the extracted A0 wires
+# Time on the extracted wires of the routed layout
 # The SPEF comes from the same extraction as sign-off's, and each corner reads it, or the fast
 # corner is left without wires.
-foreach corner {ss ff} { read_spef -corner $corner $::env(A0_SPEF) }
+foreach corner {ss ff} { read_spef -corner $corner $::env(START_SPEF) }
 
 proc worst_slack {delay corner} {
   set slacks [lmap path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
@@ -50,43 +52,46 @@ proc worst_slack {delay corner} {
   format %.1f [tcl::mathfunc::min {*}$slacks]
 }
 foreach corner {ss ff} {
-  puts "eco_b0: A0 layout at B0 figures, $corner setup slack [worst_slack max $corner] ps, hold slack [worst_slack min $corner] ps"
+  puts "$label: routed layout at the ECO's figures, $corner setup slack [worst_slack max $corner] ps, hold slack [worst_slack min $corner] ps"
 }
 report_check_types -max_slew -violators > $reports/slew_before.rpt
 
-# Record the A0 cells and nets
-set a0_cells [dict create]
+# Record the routed layout's cells and nets
+set routed_cells [dict create]
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE"} continue
   incr cells
-  dict set a0_cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict set routed_cells [$inst getName] [list [$master getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-set a0_pins [dict create]
+set routed_pins [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  dict set a0_pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+  dict set routed_pins [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
 }
-set budget [expr {int(0.03 * $cells)}]
-puts "eco_b0: $cells standard cells, budget $budget changed cells"
+# A stepping may change only a share of the cells, which the settings give
+set budget $cells
+if {[info exists ::env(ECO_BUDGET_SHARE)]} { set budget [expr {int($::env(ECO_BUDGET_SHARE) * $cells)}] }
+puts "$label: $cells standard cells, budget $budget changed cells"
 
 # Freeze the clock tree
-# Macros, pins, clock tree and grid are frozen for the stepping.
+# Macros, pins, clock tree and grid stay as routed.
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} { set_dont_touch [get_nets [$net getName]] }
 }
 
 # Repair data transitions at their drivers
 # The slew limit binds at SS, so both corners are loaded here. The margin stays small, because every
-# cell counts against the budget.
+# cell counts against a stepping's budget.
 set slew_margin 8
-puts "eco_b0: slew margin $slew_margin%"
+if {[info exists ::env(ECO_SLEW_MARGIN)]} { set slew_margin $::env(ECO_SLEW_MARGIN) }
+puts "$label: slew margin $slew_margin%"
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin 3
 
-# Read the hold and setup slack of the A0 layout
+# Read the hold and setup slack of the routed layout
 # This session's timer reads port delays against another reference register than sign-off when two
 # corners are loaded (4 ps apart at FF), so hold is repaired from the flow's final timing, which
 # equals sign-off's endpoint for endpoint. Each list holds the worst 500 endpoints of a clock.
@@ -102,20 +107,22 @@ proc read_ends {files} {
   }
   return $ends
 }
+# The lists were timed with the routed layout's own hold uncertainty. Where the ECO's is larger, as
+# B0's 10 ps against A0's 5 ps, the threshold rises by the difference.
 set hold_margin 2.0
 set setup_guard 30.0
-set a0_hold_uncertainty 5.0
-set b0_hold_uncertainty 10.0
-set hold_ends [read_ends [list $::env(A0_TIMING)/func_ff_min_ends.txt $::env(A0_TIMING)/shift_ff_min_ends.txt]]
-set setup_ends [read_ends $::env(A0_TIMING)/func_ss_max_ends.txt]
-set threshold [expr {$hold_margin + $b0_hold_uncertainty - $a0_hold_uncertainty}]
+set start_hold_uncertainty $::env(START_HOLD_UNCERTAINTY)
+set eco_hold_uncertainty $::env(ECO_HOLD_UNCERTAINTY)
+set hold_ends [read_ends [list $::env(START_TIMING)/func_ff_min_ends.txt $::env(START_TIMING)/shift_ff_min_ends.txt]]
+set setup_ends [read_ends $::env(START_TIMING)/func_ss_max_ends.txt]
+set threshold [expr {$hold_margin + $eco_hold_uncertainty - $start_hold_uncertainty}]
 set listed_max [tcl::mathfunc::max {*}[dict values $hold_ends]]
 if {$listed_max < $threshold + 5} {
-  error "eco_b0: the hold lists end at $listed_max ps, too close to the repair threshold of $threshold ps"
+  error "$label: the hold lists end at $listed_max ps, too close to the repair threshold of $threshold ps"
 }
 
 # Delay the late-arriving ends
-# One delay cell goes on each endpoint whose B0 hold slack at FF is under the margin, placed at the
+# One delay cell goes on each endpoint whose hold slack at FF is under the margin, placed at the
 # receiving pin, unless its setup slack at SS is too small to take it.
 set delay_cell HB1xp67_ASAP7_75t_L
 set delayed 0
@@ -131,25 +138,25 @@ dict for {pin slack} $hold_ends {
     continue
   }
   incr delayed
-  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -buffer_name b0_hold -net_name b0_hold_net
+  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] -buffer_name $::env(ECO_HOLD_NAME) -net_name $::env(ECO_HOLD_NAME)_net
 }
-puts "eco_b0: $delayed hold ends delayed by one $delay_cell, [llength $refused] refused"
-foreach item $refused { puts "eco_b0: refused $item" }
+puts "$label: $delayed hold ends delayed by one $delay_cell, [llength $refused] refused"
+foreach item $refused { puts "$label: refused $item" }
 source flow/ports.tcl
-keep_port_buffers eco_b0
+keep_port_buffers $label
 
-# Put back the A0 cells that the repairs moved
+# Put back the routed layout's cells that the repairs moved
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $a0_cells $name]} continue
-  lassign [dict get $a0_cells $name] old_master old_x old_y old_orient
+  if {![dict exists $routed_cells $name]} continue
+  lassign [dict get $routed_cells $name] old_master old_x old_y old_orient
   if {$old_master ne [[$inst getMaster] getName]} continue
   $inst setOrient $old_orient
   $inst setLocation $old_x $old_y
 }
 
 # Sort the cells into kept and changed
-proc changed_cells {block a0_cells} {
+proc changed_cells {block routed_cells} {
   set found [dict create added {} resized {} moved {} removed {}]
   set present [dict create]
   foreach inst [$block getInsts] {
@@ -157,25 +164,25 @@ proc changed_cells {block a0_cells} {
     if {[$master getType] ne "CORE"} continue
     set name [$inst getName]
     dict set present $name 1
-    if {![dict exists $a0_cells $name]} {
+    if {![dict exists $routed_cells $name]} {
       dict lappend found added $name
       continue
     }
-    lassign [dict get $a0_cells $name] old_master old_x old_y old_orient
+    lassign [dict get $routed_cells $name] old_master old_x old_y old_orient
     if {$old_master ne [$master getName]} {
       dict lappend found resized $name
     } elseif {[list $old_x $old_y] ne [$inst getLocation] || $old_orient ne [$inst getOrient]} {
       dict lappend found moved $name
     }
   }
-  foreach name [dict keys $a0_cells] {
+  foreach name [dict keys $routed_cells] {
     if {![dict exists $present $name]} { dict lappend found removed $name }
   }
   return $found
 }
 
 # Legalize the new and resized cells alone
-set changes [changed_cells $block $a0_cells]
+set changes [changed_cells $block $routed_cells]
 set movable [dict create]
 foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
   dict set movable $name 1
@@ -192,7 +199,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
 # Rip up the nets whose pins changed or moved
-set changes [changed_cells $block $a0_cells]
+set changes [changed_cells $block $routed_cells]
 set touched [dict create]
 foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -204,13 +211,13 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
-  if {![dict exists $a0_pins $name] || [dict get $a0_pins $name] ne $pins} { dict set touched $name $net }
+  if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins} { dict set touched $name $net }
 }
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-puts "eco_b0: [dict size $touched] nets to route again"
+puts "$label: [dict size $touched] nets to route again"
 
 # Route the changes
 global_route -end_incremental
@@ -227,22 +234,22 @@ set total 0
 foreach kind {added resized moved removed} {
   set count [llength [dict get $changes $kind]]
   incr total $count
-  puts "eco_b0: $count cells $kind"
+  puts "$label: $count cells $kind"
 }
 set share [expr {100.0 * $total / $cells}]
-puts [format "eco_b0: %d changed cells, %.2f%% of %d, budget %d" $total $share $cells $budget]
+puts [format "$label: %d changed cells, %.2f%% of %d, budget %d" $total $share $cells $budget]
 set report [open $reports/changes.rpt w]
 foreach kind {added resized moved removed} {
   foreach name [dict get $changes $kind] { puts $report "$kind $name" }
 }
 close $report
 
-# Save the B0 layout
+# Save the layout
 write_db $stem.odb
 write_def $stem.def
 write_verilog $stem.v
 write_verilog -include_pwr_gnd ${stem}_pg.v
 
 if {$total > $budget} {
-  error "eco_b0: $total changed cells exceed the budget of $budget"
+  error "$label: $total changed cells exceed the budget of $budget"
 }

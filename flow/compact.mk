@@ -1,0 +1,46 @@
+# Compact derivative settings
+
+# Own flow folder and constraints
+FLOW_DIR := build/compact
+FUNC_SDC := constraints/compact/func.sdc
+SHIFT_SDC := constraints/compact/shift.sdc
+
+# Synthesize with A0's constraints
+# They differ from the derivative's only in the hold uncertainty and the transition limit, which the
+# layout repairs, so the derivative starts from the same netlist as A0.
+SYNTH_SDC := constraints/func.sdc
+
+# Outline, region widths and row spaces
+# The specification's floorplan section derives each figure: the core from 60% of A0's routed cells
+# and macros at 1.5:1, the west strip and word channel from A0's cell area per region, and the space
+# above each bank's macro row from A0's routing share and cell area per row gap.
+CORE_SIZE := 192.078,287.28
+REGION_WIDTHS := 37.59,25.35
+ROW_SPACES := 9.85,26.72,31.90,23.18
+TRACKER_FENCE_DENSITY := 0.65
+TRACKER_FENCE_ALSO := u_cmd.port_slot*
+
+# Power grid
+# M6 straps at twice A0's pitch give the crossing buses back about 7% of M6. A0's static drop was
+# 0.51% of the 3% limit.
+PDN_M6_PITCH := 10.8
+
+LAYOUT_SETTINGS := CORE_SIZE=$(CORE_SIZE) REGION_WIDTHS=$(REGION_WIDTHS) ROW_SPACES=$(ROW_SPACES) \
+  TRACKER_FENCE_DENSITY=$(TRACKER_FENCE_DENSITY) TRACKER_FENCE_ALSO=$(TRACKER_FENCE_ALSO) PDN_M6_PITCH=$(PDN_M6_PITCH)
+
+# Repair settings
+# The derivative needs no ECO budget, so slew is repaired to 110 ps less 5% after the tree, after each
+# hold repair and on the global routes. Hold is repaired to 5 ps over the 10 ps uncertainty, the same
+# 15 ps in all that A0 kept. Timing-driven placement keeps none of its own buffering, and sizing gives
+# slack beyond the target back for area.
+PLACE_KEEP_RESIZE := 0
+SPEND_SLACK := 1
+SLEW_MARGIN := 5
+ROUTE_SLEW_MARGIN := 5
+HOLD_SLACK_MARGIN := 5
+LAYOUT_SETTINGS += PLACE_KEEP_RESIZE=$(PLACE_KEEP_RESIZE) SPEND_SLACK=$(SPEND_SLACK) SLEW_MARGIN=$(SLEW_MARGIN) \
+  ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SLEW_AFTER_HOLD=1
+
+# Closing ECO on the routed layout
+# The final timing was read with the derivative's own 10 ps, so the ECO's threshold is its margin alone.
+ECO_SETTINGS := START_HOLD_UNCERTAINTY=10 ECO_HOLD_UNCERTAINTY=10 ECO_SLEW_MARGIN=5
