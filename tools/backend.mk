@@ -22,6 +22,11 @@ B0_TIMING := $(FLOW_DIR)/b0_reports/timing.txt
 B0_FUNC_SDC := constraints/b0/func.sdc
 B0_SHIFT_SDC := constraints/b0/shift.sdc
 B0_EXPOSURE_DB ?= $(FINAL_DB)
+ECO_DB := $(FLOW_DIR)/7_eco.odb
+ECO_DEF := $(FLOW_DIR)/7_eco.def
+ECO_SPEF := $(FLOW_DIR)/7_eco.spef
+ECO_GDS := $(FLOW_DIR)/7_eco.gds
+ECO_TIMING := $(FLOW_DIR)/eco_timing/timing.txt
 
 # The tree builder trades skew for slack unless bounded. 40 ps keeps port registers inside the
 # specification's 30 ps of the mean, and 60 ps of aim holds the clock transition under 80 ps at SS.
@@ -66,7 +71,7 @@ define time_layout
 	cat $(6)
 endef
 
-.PHONY: cts repair grt route final gds final-image final-timing b0 b0-exposure
+.PHONY: cts repair grt route final gds final-image final-timing b0 b0-exposure eco
 
 cts: $(CTS_DEF)
 repair: $(REPAIR_DEF)
@@ -76,23 +81,24 @@ final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 final-timing: $(FINAL_TIMING)
 b0: $(B0_GDS) $(B0_TIMING)
+eco: $(ECO_GDS) $(ECO_TIMING)
 final-image: $(FINAL_IMAGE)
 
 # Content checksums of each stage's inputs
 $(FLOW_DIR)/cts.sum: $(PLACE_DEF) FORCE
-	$(call content_sum,$(PLACE_DB) $(FUNC_SDC) flow/cts.tcl,cts_args=$(CTS_ARGS))
+	$(call content_sum,$(PLACE_DB) $(FUNC_SDC) flow/cts.tcl,cts_args=$(CTS_ARGS) $(LAYOUT_SETTINGS))
 
 $(FLOW_DIR)/repair.sum: $(CTS_DEF) FORCE
-	$(call content_sum,$(CTS_DB) $(FUNC_SDC) flow/repair.tcl flow/ports.tcl,)
+	$(call content_sum,$(CTS_DB) $(FUNC_SDC) flow/repair.tcl flow/ports.tcl,$(LAYOUT_SETTINGS))
 
 $(FLOW_DIR)/grt.sum: $(REPAIR_DEF) FORCE
-	$(call content_sum,$(REPAIR_DB) $(FUNC_SDC) flow/route.tcl flow/ports.tcl,)
+	$(call content_sum,$(REPAIR_DB) $(FUNC_SDC) flow/route.tcl flow/ports.tcl,$(LAYOUT_SETTINGS))
 
 $(FLOW_DIR)/route.sum: $(GRT_DEF) FORCE
-	$(call content_sum,$(GRT_DB) $(FUNC_SDC) flow/route.tcl,)
+	$(call content_sum,$(GRT_DB) $(FUNC_SDC) flow/route.tcl,$(LAYOUT_SETTINGS))
 
 $(FLOW_DIR)/final.sum: $(ROUTE_DEF) FORCE
-	$(call content_sum,$(ROUTE_DB) $(FUNC_SDC) flow/final.tcl,)
+	$(call content_sum,$(ROUTE_DB) $(FUNC_SDC) flow/final.tcl,$(LAYOUT_SETTINGS))
 
 $(FLOW_DIR)/gds.sum: $(FINAL_DEF) FORCE
 	$(call content_sum,$(FINAL_DEF) scripts/merge_gds.py,)
@@ -108,7 +114,7 @@ $(FLOW_DIR)/timing.sum: $(FINAL_SPEF) FORCE
 
 $(FLOW_DIR)/b0.sum: $(FINAL_TIMING) FORCE
 	$(call content_sum,$(FINAL_DB) $(FINAL_SPEF) $(FUNC_SDC) $(B0_FUNC_SDC) $(wildcard $(FLOW_DIR)/final_reports/*_ends.txt) \
-	  flow/eco_b0.tcl flow/ports.tcl,)
+	  flow/eco.tcl flow/ports.tcl,)
 
 $(FLOW_DIR)/b0_spef.sum: $(B0_DEF) FORCE
 	$(call content_sum,$(B0_DEF) flow/extract.tcl,)
@@ -178,7 +184,9 @@ $(FINAL_IMAGE): $(FLOW_DIR)/image.sum
 
 # B0 timing ECO on the routed A0 design, its parasitics, timing and GDS
 $(B0_DEF): $(FLOW_DIR)/b0.sum
-	$(call run_layout,flow/eco_b0.tcl,7_b0,eco_b0,B0_SDC=$(B0_FUNC_SDC) A0_SPEF=$(FINAL_SPEF) A0_TIMING=$(FLOW_DIR)/final_reports)
+	$(call run_layout,flow/eco.tcl,7_b0,eco_b0,ECO_LABEL=eco_b0 ECO_STEM=7_b0 ECO_SDC=$(B0_FUNC_SDC) \
+	  START_SPEF=$(FINAL_SPEF) START_TIMING=$(FLOW_DIR)/final_reports START_HOLD_UNCERTAINTY=5 ECO_HOLD_UNCERTAINTY=10 \
+	  ECO_HOLD_NAME=b0_hold ECO_BUDGET_SHARE=0.03)
 
 $(B0_SPEF): $(FLOW_DIR)/b0_spef.sum
 	$(call run_extract,$(B0_DEF),$@,7_b0_spef)
@@ -194,3 +202,30 @@ B0_EXPOSURE_NAME = b0_exposure_$(notdir $(basename $(B0_EXPOSURE_DB)))
 b0-exposure:
 	$(call run_layout,scripts/b0_exposure.tcl,$(B0_EXPOSURE_NAME),b0_exposure,B0_EXPOSURE_DB=$(B0_EXPOSURE_DB))
 	@cat $(FLOW_DIR)/$(B0_EXPOSURE_NAME).rpt
+
+# Closing ECO of a derivative on its own routed layout, its parasitics, timing and GDS
+$(FLOW_DIR)/eco.sum: $(FINAL_TIMING) FORCE
+	$(call content_sum,$(FINAL_DB) $(FINAL_SPEF) $(FUNC_SDC) $(wildcard $(FLOW_DIR)/final_reports/*_ends.txt) \
+	  flow/eco.tcl flow/ports.tcl,$(LAYOUT_SETTINGS) $(ECO_SETTINGS))
+
+$(FLOW_DIR)/eco_spef.sum: $(ECO_DEF) FORCE
+	$(call content_sum,$(ECO_DEF) flow/extract.tcl,)
+
+$(FLOW_DIR)/eco_timing.sum: $(ECO_SPEF) FORCE
+	$(call content_sum,$(ECO_DEF) $(ECO_SPEF) $(FUNC_SDC) $(SHIFT_SDC) flow/timing.tcl,)
+
+$(FLOW_DIR)/eco_gds.sum: $(ECO_DEF) FORCE
+	$(call content_sum,$(ECO_DEF) scripts/merge_gds.py,)
+
+$(ECO_DEF): $(FLOW_DIR)/eco.sum
+	$(call run_layout,flow/eco.tcl,7_eco,eco,ECO_LABEL=eco ECO_STEM=7_eco ECO_SDC=$(FUNC_SDC) \
+	  START_SPEF=$(FINAL_SPEF) START_TIMING=$(FLOW_DIR)/final_reports ECO_HOLD_NAME=eco_hold $(ECO_SETTINGS))
+
+$(ECO_SPEF): $(FLOW_DIR)/eco_spef.sum
+	$(call run_extract,$(ECO_DEF),$@,7_eco_spef)
+
+$(ECO_TIMING): $(FLOW_DIR)/eco_timing.sum
+	$(call time_layout,$(ECO_DEF),$(ECO_SPEF),$(FUNC_SDC),$(SHIFT_SDC),$(FLOW_DIR)/eco_timing,$@)
+
+$(ECO_GDS): $(FLOW_DIR)/eco_gds.sum
+	$(call merge_gds,$(ECO_DEF),7_eco_gds)

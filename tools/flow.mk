@@ -3,7 +3,7 @@
 SYNTH_LIBS := $(foreach vt,LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)) \
                 $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
               $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(THREADS)
+LAYOUT_ENV = FLOW_DIR=$(FLOW_DIR) FUNC_SDC=$(FUNC_SDC) THREADS=$(THREADS) $(LAYOUT_SETTINGS)
 
 # Timing shell of the project's own checks (clock tree, power, netlist from DEF)
 CHECK_SHELL = laypnr -threads $(CHECK_THREADS) -exit -no_splash
@@ -12,7 +12,7 @@ CHECK_SHELL = laypnr -threads $(CHECK_THREADS) -exit -no_splash
 $(SYNTH_NETLIST): $(FLOW_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: gatesyn, log in $(SYNTH_DIR)/synth.log"
-	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
+	@SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$@ THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SYNTH_SDC) \
 	  RESTORE_OUTSTANDING=$(RESTORE_OUTSTANDING) \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
