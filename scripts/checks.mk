@@ -72,6 +72,15 @@ check-idle-power: power-activity
 	done
 	python3 scripts/check_idle_power.py check --load $(CHECK_DIR)/power/load.rpt --idle $(CHECK_DIR)/power/idle.rpt
 
+# Release layouts rebuilt and compared with their recorded hashes. The thread count and constraints
+# are pinned, because the layouts repeat byte for byte only with the settings of release 1.0.
+RELEASE_FLOW_DIR = build/flow
+.PHONY: check-release-hashes
+check-release-hashes:
+	$(MAKE) --no-print-directory gds final-timing b0 FLOW_DIR=$(RELEASE_FLOW_DIR) THREADS=8 VARIANT= \
+	  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc RESTORE_OUTSTANDING=
+	python3 scripts/check_release_hashes.py --flow $(RELEASE_FLOW_DIR) --record runs/release_hashes.csv
+
 # Each check run on a bad input of its own must fail with the expected words
 SELFTEST_DIR = $(CHECK_DIR)/selftest
 comma := ,
@@ -117,6 +126,7 @@ check-selftest:
 	$(call expect_fail,power_ratio,python3 scripts/check_idle_power.py check --load $(CASES)/power_load.rpt --idle $(CASES)/power_idle.rpt,over 15%)
 	$(call expect_fail,power_report,POWER_DEF=$(CASES)/no_such.def POWER_SPEF=$(CASES)/no_such.spef POWER_SDC=$(FUNC_SDC) POWER_SAIF=$(CASES)/power_wrong_scope.saif POWER_SCOPE=chebec_rsu_tb/dut POWER_OUT=$(SELFTEST_DIR)/power.rpt $(CHECK_SHELL) scripts/power_report.tcl,power: missing)
 	$(call expect_fail,netlist_from_def,NETLIST_DEF=$(CASES)/no_such.def NETLIST_OUT=$(SELFTEST_DIR)/stitched.v $(CHECK_SHELL) scripts/def_to_verilog.tcl,netlist: missing)
+	$(call expect_fail,release_hashes,python3 scripts/check_release_hashes.py --flow $(CASES)/release_flow --record $(CASES)/release_hashes_altered.csv,7_b0.v differs)
 	@$(MAKE) --no-print-directory cell-classes-selftest CHECK_DIR=$(CHECK_DIR)
 	@echo "selftest: every check failed on its bad input"
 

@@ -1,0 +1,92 @@
+Release 1.0 rebuild hashes
+==========================
+
+Release 1.0 (commit 5d1e9d5) must keep building A0 and B0 exactly as it did
+while the compact derivative is added to the flow scripts. To record what it
+builds, a fresh clone of 5d1e9d5 with ``build/`` linked to an empty folder ran
+``make gds final-timing b0 THREADS=8`` on 23 December 2026, from 15:15:58 to
+15:24:02 UTC. Make ended with status 0, and the final timing of the ``func``
+mode gave the setup and hold slacks of signoff-9, A0's lines first:
+
+.. code-block:: text
+
+   timing: func ss setup slack 64.3 ps, hold slack 10.6 ps
+   timing: func ff setup slack 242.4 ps, hold slack 2.5 ps
+   timing: func ss setup slack 64.3 ps, hold slack 5.2 ps
+   timing: func ff setup slack 243.6 ps, hold slack 0.9 ps
+
+The DEFs and final netlists of both revisions equal those of signoff-9's build
+byte for byte. The GDS and SPEF files do not, although their sizes are equal,
+because their writers stamp them with the time of the run. In the SPEF files
+only the ``*DATE`` header line differs. In the GDS files only the date words of
+the library record (BGNLIB) and of each of the 218 structure records (BGNSTR)
+differ. With those dates left out, all eight files of the rebuild equal
+signoff-9's. The GDS and SPEF hashes below are therefore taken without the
+dates, so ``sha256sum`` gives other values for those four files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - File
+     - SHA-256 (first 12 digits)
+     - Hashed
+     - signoff-9's build
+   * - A0
+     - 6_final.def
+     - 005c7963c41a
+     - whole file
+     - same file
+   * - A0
+     - 6_final.gds
+     - a9d62ddc1f1c
+     - without dates
+     - same without dates
+   * - A0
+     - 6_final.v
+     - 3cea4a96941f
+     - whole file
+     - same file
+   * - A0
+     - 6_final.spef
+     - fe2307594c48
+     - without dates
+     - same without dates
+   * - B0
+     - 7_b0.def
+     - d0b25d8e49ac
+     - whole file
+     - same file
+   * - B0
+     - 7_b0.gds
+     - 5c19fbc0493b
+     - without dates
+     - same without dates
+   * - B0
+     - 7_b0.v
+     - ae7c692a7448
+     - whole file
+     - same file
+   * - B0
+     - 7_b0.spef
+     - d94143e8dfc5
+     - without dates
+     - same without dates
+
+``runs/release_hashes.csv`` holds the full hashes. After a fresh ``make gds
+final-timing b0 THREADS=8`` you compare a build with them by
+
+.. code-block:: sh
+
+   python3 scripts/check_release_hashes.py --flow build/flow --record runs/release_hashes.csv
+
+The check prints one line a file and a summary. It fails when a file differs,
+when a file is missing or its GDS records or SPEF header can't be read, and when
+the record has a line that it can't read, lacks a row or repeats one. It passed
+8 of 8 on the rebuild and on signoff-9's build. On its bad input, the stand-in
+flow folder ``tests/cases/release_flow`` with
+``tests/cases/release_hashes_altered.csv``, it fails with ``7_b0.v differs``.
+
+The hashes hold for eight threads and for the tool versions in
+``tools/README.rst``. Other thread counts were not tried, and the routed
+databases and hand-off views are not recorded.

@@ -1,0 +1,3 @@
+module chebec_rsu (clk);
+  input clk;
+endmodule
