@@ -32,15 +32,25 @@ LAYOUT_SETTINGS := CORE_SIZE=$(CORE_SIZE) REGION_WIDTHS=$(REGION_WIDTHS) ROW_SPA
 # The derivative needs no ECO budget, so slew is repaired to 110 ps less 5% after the tree, after each
 # hold repair and on the global routes. Hold is repaired to 5 ps over the 10 ps uncertainty, the same
 # 15 ps in all that A0 kept. Timing-driven placement keeps none of its own buffering, and sizing gives
-# slack beyond the target back for area.
+# slack beyond the target back for area. Placement and setup repair run under A0's 150 ps limit,
+# with A0's 28% margin, and the 110 ps limit is repaired after them: setup repair under 110 ps took
+# 650 um2 more for the same slack.
+PLACE_MAX_TRANSITION := 150
+RELAX_MAX_TRANSITION := 150
+RELAX_SLEW_MARGIN := 28
+MAX_TRANSITION := 110
 PLACE_KEEP_RESIZE := 0
 SPEND_SLACK := 1
+ROUTE_SPEND_SLACK := 0
 SLEW_MARGIN := 5
 ROUTE_SLEW_MARGIN := 5
 HOLD_SLACK_MARGIN := 5
-LAYOUT_SETTINGS += PLACE_KEEP_RESIZE=$(PLACE_KEEP_RESIZE) SPEND_SLACK=$(SPEND_SLACK) SLEW_MARGIN=$(SLEW_MARGIN) \
-  ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SLEW_AFTER_HOLD=1
+LAYOUT_SETTINGS += PLACE_KEEP_RESIZE=$(PLACE_KEEP_RESIZE) SPEND_SLACK=$(SPEND_SLACK) ROUTE_SPEND_SLACK=$(ROUTE_SPEND_SLACK) \
+  SLEW_MARGIN=$(SLEW_MARGIN) \
+  ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SLEW_AFTER_HOLD=1 \
+  SLEW_BUFFERS_ONLY=1 PLACE_MAX_TRANSITION=$(PLACE_MAX_TRANSITION) RELAX_MAX_TRANSITION=$(RELAX_MAX_TRANSITION) \
+  RELAX_SLEW_MARGIN=$(RELAX_SLEW_MARGIN) MAX_TRANSITION=$(MAX_TRANSITION)
 
 # Closing ECO on the routed layout
 # The final timing was read with the derivative's own 10 ps, so the ECO's threshold is its margin alone.
-ECO_SETTINGS := START_HOLD_UNCERTAINTY=10 ECO_HOLD_UNCERTAINTY=10 ECO_SLEW_MARGIN=5
+ECO_SETTINGS := START_HOLD_UNCERTAINTY=10 ECO_HOLD_UNCERTAINTY=10 ECO_SLEW_MARGIN=5 SLEW_BUFFERS_ONLY=1

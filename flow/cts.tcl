@@ -331,6 +331,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {![llength $misses]} break
   # Mend stray registers only. A wide spread means that the tree itself must change.
   if {[llength $misses] > 200} break
+  set lifted [dict create]
   foreach miss $misses {
     lassign $miss name pin gap
     set iterm [$block findITerm $pin]
@@ -343,6 +344,16 @@ for {set round 1} {$round <= 3} {incr round} {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     set leaf [$driver getInst]
+    # Behind a synthesis clock gate, the gate goes up instead, once a round, with all its registers
+    if {[string match ICG* [[$leaf getMaster] getName]]} {
+      if {[dict exists $lifted [$leaf getName]]} continue
+      dict set lifted [$leaf getName] 1
+      set iterm [$leaf findITerm CLK]
+      if {[[$iterm getNet] isDoNotTouch]} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set leaf [$driver getInst]
+    }
     if {![string match BUF* [[$leaf getMaster] getName]]} continue
     set upper [[$leaf findITerm A] getNet]
     $iterm disconnect

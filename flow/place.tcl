@@ -5,6 +5,13 @@ source flow/setup.tcl
 read_db $flow_dir/2_floorplan.odb
 read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
+
+# Relax the data transition limit of the placement's repair where the settings ask for it
+# Buffers sized on placement estimates stay through every later repair. The binding limit is applied
+# after the clock tree, from the placed cells and the tree.
+if {[info exists ::env(PLACE_MAX_TRANSITION)]} {
+  set_max_transition $::env(PLACE_MAX_TRANSITION) [current_design]
+}
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Place once without timing to find the flops' neighbourhoods and the pins' best slots

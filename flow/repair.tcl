@@ -32,6 +32,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # repair. Free it, but keep its own paths out, since sign-off holds it constant in every mode.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+source flow/slew.tcl
 
 set block [ord::get_db_block]
 set reports $flow_dir/repair_reports
@@ -53,8 +54,23 @@ if {[info exists ::env(SPEND_SLACK)]} {
   set_opt_config -spend_slack $::env(SPEND_SLACK)
 }
 
+# Take out the placement's slew buffers where the settings ask for it
+# Each repair adds buffers to those already in, so a net that placement split for its estimated
+# wire can end as a chain of buffers on a short wire. Taken out, the net is buffered once from the
+# placed cells and the tree.
+if {[info exists ::env(STRIP_PLACEMENT_BUFFERS)]} {
+  set placement_buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(load_slew|rebuffer)[0-9]+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend placement_buffers [$inst getName]
+    }
+  }
+  puts "repair: [llength $placement_buffers] placement buffers taken out"
+  if {[llength $placement_buffers]} { remove_buffers [get_cells $placement_buffers] }
+}
+
 # Repair slew, load and fanout
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+relax_transition $slew_margin $cap_margin
 
 # Repair setup
 # Every port keeps the buffer that placement gave it. A run in which setup repair was free to take
@@ -64,6 +80,7 @@ source flow/ports.tcl
 puts "repair: [hold_port_buffers 1] port buffers held in setup repair"
 repair_timing -setup -setup_margin $setup_margin
 hold_port_buffers 0
+restore_transition $slew_margin $cap_margin
 
 # Repair hold at both corners
 set before [lmap inst [$block getInsts] { $inst getName }]
@@ -75,10 +92,11 @@ foreach inst [$block getInsts] {
   if {![dict exists $known [$inst getName]]} { lappend hold_cells $inst }
 }
 
-# Repair slew again where the settings ask for it
+# Repair slew again where the settings ask for it, then hold on what that sped up
 # Delay cells on the wide buses slow their nets' edges, which a 110 ps limit does not leave room for.
 if {[info exists ::env(SLEW_AFTER_HOLD)]} {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_slew $slew_margin $cap_margin
+  repair_timing -hold -hold_margin $hold_margin
 }
 
 # Put back any port buffer that the repairs rebuilt away

@@ -34,6 +34,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # repair. Free it, but keep its own paths out, since sign-off holds it constant in every mode.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+source flow/slew.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -54,9 +55,13 @@ if {$global_stage} {
   # Reserve room on the lower layers
   # M2 carries pin access to the cells, and M3 and M4 crowd at the macro pin faces and through the row
   # gaps, so these keep more in hand for detailed routing than the layers over the macros.
-  set_global_routing_layer_adjustment M2 0.3
-  set_global_routing_layer_adjustment M3-M4 0.2
-  set_global_routing_layer_adjustment M5-M7 0.1
+  # The settings may reserve less, where detailed routing has shown room to spare.
+  set adjustments {0.3 0.2 0.1}
+  if {[info exists ::env(ROUTE_LAYER_ADJUSTMENTS)]} { set adjustments [split $::env(ROUTE_LAYER_ADJUSTMENTS) ,] }
+  lassign $adjustments adjust_m2 adjust_m3_m4 adjust_m5_m7
+  set_global_routing_layer_adjustment M2 $adjust_m2
+  set_global_routing_layer_adjustment M3-M4 $adjust_m3_m4
+  set_global_routing_layer_adjustment M5-M7 $adjust_m5_m7
   global_route -verbose -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt
   estimate_parasitics -global_routing
   foreach corner {ss ff} {
@@ -71,19 +76,21 @@ if {$global_stage} {
   if {[info exists ::env(SLEW_MARGIN)]} { set slew_margin $::env(SLEW_MARGIN) }
   if {[info exists ::env(ROUTE_SLEW_MARGIN)]} { set slew_margin $::env(ROUTE_SLEW_MARGIN) }
   if {[info exists ::env(HOLD_SLACK_MARGIN)]} { set hold_margin $::env(HOLD_SLACK_MARGIN) }
-  if {[info exists ::env(SPEND_SLACK)]} {
-    set_opt_config -spend_slack $::env(SPEND_SLACK)
+  if {[info exists ::env(ROUTE_SPEND_SLACK)]} {
+    set_opt_config -spend_slack $::env(ROUTE_SPEND_SLACK)
   }
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  relax_transition $slew_margin $cap_margin
   # As in the repair stage, setup repair leaves the port buffers alone
   source flow/ports.tcl
   puts "route: [hold_port_buffers 1] port buffers held in setup repair"
   repair_timing -setup -setup_margin $setup_margin
   hold_port_buffers 0
+  restore_transition $slew_margin $cap_margin
   repair_timing -hold -hold_margin $hold_margin
   if {[info exists ::env(SLEW_AFTER_HOLD)]} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_slew $slew_margin $cap_margin
+    repair_timing -hold -hold_margin $hold_margin
   }
   keep_port_buffers route
   detailed_placement
