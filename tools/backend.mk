@@ -89,10 +89,10 @@ $(FLOW_DIR)/cts.sum: $(PLACE_DEF) FORCE
 	$(call content_sum,$(PLACE_DB) $(FUNC_SDC) flow/cts.tcl,cts_args=$(CTS_ARGS) $(LAYOUT_SETTINGS))
 
 $(FLOW_DIR)/repair.sum: $(CTS_DEF) FORCE
-	$(call content_sum,$(CTS_DB) $(FUNC_SDC) flow/repair.tcl flow/ports.tcl,$(LAYOUT_SETTINGS))
+	$(call content_sum,$(CTS_DB) $(FUNC_SDC) flow/repair.tcl flow/ports.tcl flow/slew.tcl,$(LAYOUT_SETTINGS))
 
 $(FLOW_DIR)/grt.sum: $(REPAIR_DEF) FORCE
-	$(call content_sum,$(REPAIR_DB) $(FUNC_SDC) flow/route.tcl flow/ports.tcl,$(LAYOUT_SETTINGS))
+	$(call content_sum,$(REPAIR_DB) $(FUNC_SDC) flow/route.tcl flow/ports.tcl flow/slew.tcl,$(LAYOUT_SETTINGS))
 
 $(FLOW_DIR)/route.sum: $(GRT_DEF) FORCE
 	$(call content_sum,$(GRT_DB) $(FUNC_SDC) flow/route.tcl,$(LAYOUT_SETTINGS))
@@ -114,7 +114,7 @@ $(FLOW_DIR)/timing.sum: $(FINAL_SPEF) FORCE
 
 $(FLOW_DIR)/b0.sum: $(FINAL_TIMING) FORCE
 	$(call content_sum,$(FINAL_DB) $(FINAL_SPEF) $(FUNC_SDC) $(B0_FUNC_SDC) $(wildcard $(FLOW_DIR)/final_reports/*_ends.txt) \
-	  flow/eco.tcl flow/ports.tcl,)
+	  flow/eco.tcl flow/ports.tcl flow/slew.tcl,)
 
 $(FLOW_DIR)/b0_spef.sum: $(B0_DEF) FORCE
 	$(call content_sum,$(B0_DEF) flow/extract.tcl,)
@@ -206,7 +206,7 @@ b0-exposure:
 # Closing ECO of a derivative on its own routed layout, its parasitics, timing and GDS
 $(FLOW_DIR)/eco.sum: $(FINAL_TIMING) FORCE
 	$(call content_sum,$(FINAL_DB) $(FINAL_SPEF) $(FUNC_SDC) $(wildcard $(FLOW_DIR)/final_reports/*_ends.txt) \
-	  flow/eco.tcl flow/ports.tcl,$(LAYOUT_SETTINGS) $(ECO_SETTINGS))
+	  flow/eco.tcl flow/ports.tcl flow/slew.tcl,$(LAYOUT_SETTINGS) $(ECO_SETTINGS))
 
 $(FLOW_DIR)/eco_spef.sum: $(ECO_DEF) FORCE
 	$(call content_sum,$(ECO_DEF) flow/extract.tcl,)
