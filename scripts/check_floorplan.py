@@ -18,6 +18,19 @@ from rsu_layout import CheckError, say
 UTILIZATION_PCT = 48.0
 UTILIZATION_TOLERANCE_PCT = 2.0
 
+# The compact derivative's core is 60% of A0's routed cells and macros, and its macros fill about
+# 34 points of it. 2 points either way are about 1,100 um2, near 8% of the standard-cell area, room
+# for what repair adds or recovers, while the same design in A0's core, at 49%, still fails.
+COMPACT_UTILIZATION_PCT = 60.0
+COMPACT_UTILIZATION_TOLERANCE_PCT = 2.0
+
+# The specification's die limit of the compact derivative
+COMPACT_DIE_LIMIT_UM2 = 57300.0
+
+# The flow gives the derivative's core as CORE_SIZE and keeps this margin of whole rows around it
+PIN_MARGIN_UM = 2.16
+ROW_HEIGHT_UM = 0.27
+
 # Die height over width. Rows and tracks round each side by well under 1 um, so
 # 0.05 is room for that, not for a different outline.
 ASPECT = 1.5
@@ -44,7 +57,14 @@ SYNC_NAME = re.compile(r"(^|\.)u_(?!\w*reset)\w*sync\.")
 
 SIGNAL_LAYERS = ("M2", "M7")
 
-SECTIONS = ("utilization", "outline", "keepouts", "pins", "macros", "scan", "layers")
+SECTIONS = ("utilization", "outline", "keepouts", "pins", "macros", "scan", "layers", "tracker")
+
+PLANS = ("a0", "compact")
+
+# Tracker cells, how far west of the stack macros they may sit, and how many to list
+TRACKER_PREFIX = "u_fetch_tracker."
+TRACKER_WEST_SLACK_UM = 1.0
+TRACKER_LISTED = 5
 
 WEST_ORDER = ["trv_b0_", "trv_b1_", "trv_fetch_", "trv_b2_", "trv_b3_"]
 
@@ -136,7 +156,14 @@ def union_area(rects):
 
 # Sections
 
-def check_utilization(design, lef, failures):
+def utilization_target(plan):
+    if plan == "compact":
+        return COMPACT_UTILIZATION_PCT, COMPACT_UTILIZATION_TOLERANCE_PCT
+    return UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT
+
+
+def check_utilization(design, lef, plan, failures):
+    target, tolerance = utilization_target(plan)
     if not design.rows:
         raise CheckError("the DEF has no rows, so it has no core")
     core = (min(r[0] for r in design.rows), min(r[1] for r in design.rows),
@@ -159,13 +186,28 @@ def check_utilization(design, lef, failures):
     percent = 100.0 * (cells + macros) / core_area
     say(f"[utilization] core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {core_area:.0f} um2")
     say(f"[utilization] standard cells {cells:.0f} um2, macros {macros:.0f} um2, "
-        f"utilization {percent:.2f}% (target {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f})")
+        f"utilization {percent:.2f}% (target {target:.0f} +/- {tolerance:.0f})")
     if unplaced:
         failures.append(f"utilization: {len(unplaced)} instances are not placed, for example {unplaced[0]}")
-    if abs(percent - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        failures.append(f"utilization: {percent:.2f}% is outside {UTILIZATION_PCT:.0f} +/- {UTILIZATION_TOLERANCE_PCT:.0f}%")
+    if abs(percent - target) > tolerance:
+        failures.append(f"utilization: {percent:.2f}% is outside {target:.0f} +/- {tolerance:.0f}%")
+    if plan == "compact":
+        check_die_area(design, failures)
 
-def check_utilization_setting(flow_paths, failures):
+
+def check_die_area(design, failures):
+    x1, y1, x2, y2 = design.die
+    area = (x2 - x1) * (y2 - y1)
+    say(f"[utilization] die {x2 - x1:.3f} x {y2 - y1:.3f} um, {area:.0f} um2 "
+        f"(the specification's limit {COMPACT_DIE_LIMIT_UM2:.0f})")
+    if area > COMPACT_DIE_LIMIT_UM2:
+        failures.append(f"utilization: the die is {area:.0f} um2, over the specification's {COMPACT_DIE_LIMIT_UM2:.0f} um2")
+
+
+def check_utilization_setting(flow_paths, plan, failures):
+    if plan == "compact":
+        check_core_size_setting(flow_paths, failures)
+        return
     found = []
     for path in flow_files(flow_paths):
         with open(path, errors="replace") as handle:
@@ -183,6 +225,45 @@ def check_utilization_setting(flow_paths, failures):
         say(f"[utilization] {where}: the flow sizes the core at {value:g}%")
         if abs(value - UTILIZATION_PCT) > 1e-6:
             failures.append(f"utilization: {where} sizes the core at {value:g}%, not {UTILIZATION_PCT:.0f}%")
+
+
+def check_core_size_setting(flow_paths, failures):
+    # Find the derivative's outline setting
+    # Its core is a fixed size, so A0's utilization setting in the same files sizes nothing here.
+    files = flow_files(flow_paths)
+    found = []
+    for path in files:
+        with open(path, errors="replace") as handle:
+            for number, line in enumerate(handle, 1):
+                text = line.split("#", 1)[0]
+                match = re.match(r"\s*(?:export\s+|override\s+)*CORE_SIZE\s*(?::{1,3}=|\?=|=)(.*)$", text)
+                if match:
+                    found.append((f"{path}:{number}", match.group(1).strip()))
+    if not found:
+        failures.append(f"utilization: no CORE_SIZE line in {', '.join(flow_paths)}, so the derivative's outline "
+                        "setting can't be checked")
+        return
+
+    # Judge the die that each setting gives
+    for where, value in found:
+        match = re.fullmatch(r"(\d+(?:\.\d+)?)\s*,\s*(\d+(?:\.\d+)?)", value)
+        if not match:
+            failures.append(f"utilization: can't read {where}: CORE_SIZE is '{value}', not W,H in um")
+            continue
+        width = float(match.group(1))
+        height = float(match.group(2))
+        die_width = width + 2 * PIN_MARGIN_UM
+        die_height = height + 2 * PIN_MARGIN_UM
+        die_area = die_width * die_height
+        rows = height / ROW_HEIGHT_UM
+        say(f"[utilization] {where}: core {width:g} x {height:g} um, {rows:.2f} rows, "
+            f"die {die_width:.3f} x {die_height:.3f} um, {die_area:.0f} um2")
+        if die_area > COMPACT_DIE_LIMIT_UM2:
+            failures.append(f"utilization: {where} makes a die of {die_area:.0f} um2, "
+                            f"over the specification's {COMPACT_DIE_LIMIT_UM2:.0f} um2")
+        if abs(rows - round(rows)) > 1e-6:
+            failures.append(f"utilization: {where} sets a core height of {height:g} um, {rows:.2f} rows, "
+                            f"not a whole number of {ROW_HEIGHT_UM} um rows")
 
 
 def check_outline(design, failures):
@@ -330,6 +411,62 @@ def check_macros(design, lef, failures):
             failures.append(f"macros: bank {bank} is not north of bank {bank + 1}")
 
 
+def bank_macro_boxes(design, lef):
+    """Placed box of each bank macro by bank and role."""
+    boxes = {}
+    for comp in design.components.values():
+        macro = lef.macro(comp.master)
+        if not layout.is_block(macro) or comp.x is None:
+            continue
+        bank, role = classify_macro(comp.name)
+        if bank is not None:
+            boxes[(bank, role)] = placed_box(comp, macro)
+    return boxes
+
+
+def check_tracker(design, lef, plan, asked, failures):
+    if plan != "compact":
+        say("[tracker] skipped: A0's tracker was not held in its row gap, so only the compact plan checks it")
+        if asked:
+            failures.append("tracker: A0's plan holds the tracker to no row gap, so run this section with --plan compact")
+        return
+
+    # Find the row gap between banks 1 and 2
+    boxes = bank_macro_boxes(design, lef)
+    for bank in (1, 2):
+        if any((bank, role) not in boxes for role in ("stack", "ray", "state")):
+            failures.append(f"tracker: bank {bank} lacks a placed stack, ray or state macro, so the gap can't be found")
+            return
+    bottom = max(boxes[(2, role)][3] for role in ("stack", "ray", "state"))
+    top = min(boxes[(1, role)][1] for role in ("stack", "ray", "state"))
+    left = min(boxes[(bank, "stack")][0] for bank in (1, 2)) - TRACKER_WEST_SLACK_UM
+    say(f"[tracker] gap between banks 1 and 2: y {bottom:.2f} to {top:.2f} um, x from {left:.2f} um east")
+    if bottom >= top:
+        failures.append(f"tracker: bank 2's macros reach y {bottom:.2f} um, not below bank 1's at {top:.2f} um")
+        return
+
+    # Hold every tracker cell to the gap
+    cells = [c for c in design.components.values()
+             if c.name.startswith(TRACKER_PREFIX) and not layout.is_block(lef.macro(c.master))]
+    if not cells:
+        failures.append(f"tracker: no standard cell named {TRACKER_PREFIX}* in the DEF")
+        return
+    outside = []
+    for comp in sorted(cells, key=lambda c: c.name):
+        if comp.x is None:
+            outside.append(f"{comp.name} (not placed)")
+            continue
+        x1, y1, x2, y2 = placed_box(comp, lef.macro(comp.master))
+        if x1 < left - 1e-6 or y1 < bottom - 1e-6 or y2 > top + 1e-6:
+            outside.append(f"{comp.name} at ({x1:.2f}, {y1:.2f})")
+    say(f"[tracker] {len(cells)} cells checked, {len(outside)} outside the gap")
+    for item in outside[:TRACKER_LISTED]:
+        say(f"[tracker] outside: {item}")
+    if outside:
+        failures.append(f"tracker: {len(outside)} of {len(cells)} tracker cells lie outside the gap between "
+                        f"banks 1 and 2, for example {', '.join(outside[:3])}")
+
+
 def synchronizer_first_stages(tracer, flops, domains):
     """Flops of a synchronizer wrapper that capture from the other clock."""
     stages = set()
@@ -458,14 +595,18 @@ def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of a placed design")
     parser.add_argument("--def", dest="def_path", default="build/flow/3_place.def")
     parser.add_argument("--flow", nargs="+", default=["flow", "Makefile"],
-                        help="flow files or folders that hold the layer settings")
-    parser.add_argument("--only", default=",".join(SECTIONS))
+                        help="flow files or folders that hold the layer and outline settings")
+    parser.add_argument("--plan", choices=PLANS, default="a0",
+                        help="targets to judge by: A0 or the compact derivative")
+    parser.add_argument("--only", default=None, help=f"comma-separated sections of {','.join(SECTIONS)}")
     args = parser.parse_args()
-    sections = [s.strip() for s in args.only.split(",") if s.strip()]
+    asked = args.only is not None
+    only = args.only if asked else ",".join(SECTIONS)
+    sections = [s.strip() for s in only.split(",") if s.strip()]
     unknown = [s for s in sections if s not in SECTIONS]
     if unknown:
-        say(f"FLOORPLAN FAIL: unknown section {unknown[0]}")
-        return 1
+        layout.finish("FLOORPLAN", [f"unknown section {unknown[0]}, not one of {', '.join(SECTIONS)}"])
+    say(f"floorplan targets of plan {args.plan}")
     failures = []
     try:
         lef = layout.read_lef(layout.platform_lefs())
@@ -473,8 +614,8 @@ def main():
         for section in sections:
             say(f"checking {section}")
             if section == "utilization":
-                check_utilization(design, lef, failures)
-                check_utilization_setting(args.flow, failures)
+                check_utilization(design, lef, args.plan, failures)
+                check_utilization_setting(args.flow, args.plan, failures)
             elif section == "outline":
                 check_outline(design, failures)
             elif section == "keepouts":
@@ -487,6 +628,8 @@ def main():
                 check_scan(design, lef, failures)
             elif section == "layers":
                 check_layers(design, args.flow, failures)
+            elif section == "tracker":
+                check_tracker(design, lef, args.plan, asked, failures)
     except CheckError as error:
         failures.append(f"can't check: {error}")
     except (ValueError, IndexError, KeyError) as error:

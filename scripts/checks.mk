@@ -13,9 +13,11 @@ HOLD_LOGS ?= $(wildcard $(FLOW_DIR)/*.log)
 .PHONY: check-frozen-grid check-floorplan check-scan-shift check-xprop check-targets check-utilization check-cells check-clock-tree \
   check-idle-power check-selftest
 
-# Floorplan and scan targets of the placed design
+# Floorplan and scan targets of the placed design, by A0's plan or the compact derivative's
+FLOORPLAN_PLAN ?= a0
+FLOORPLAN_PLACED_ONLY ?=
 check-floorplan:
-	python3 scripts/check_floorplan.py --def $(PLACE_DEF)
+	python3 scripts/check_floorplan.py --plan $(FLOORPLAN_PLAN) --def $(PLACE_DEF) $(if $(FLOORPLAN_PLACED_ONLY),--only $(FLOORPLAN_PLACED_ONLY))
 
 # Scan shift through every chain of the final netlist, or of the placed design
 # with SCAN_DEF=build/flow/3_place.def. The script runs Icarus unless the
@@ -45,8 +47,9 @@ check-xprop: xprop-rtl xprop-netlist
 # Targets that sign-off does not judge, on the final layout
 check-targets: check-utilization check-cells check-clock-tree check-idle-power
 
+# The derivative's outline was sized for its routed cells, so its utilization is judged on the final layout
 check-utilization:
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --only utilization,outline
+	python3 scripts/check_floorplan.py --plan $(FLOORPLAN_PLAN) --def $(FINAL_DEF) --only utilization,outline
 
 check-cells:
 	python3 scripts/check_cell_targets.py --def $(FINAL_DEF) --logs $(HOLD_LOGS)
@@ -126,6 +129,15 @@ check-selftest:
 	$(call expect_fail,power_ratio,python3 scripts/check_idle_power.py check --load $(CASES)/power_load.rpt --idle $(CASES)/power_idle.rpt,over 15%)
 	$(call expect_fail,power_report,POWER_DEF=$(CASES)/no_such.def POWER_SPEF=$(CASES)/no_such.spef POWER_SDC=$(FUNC_SDC) POWER_SAIF=$(CASES)/power_wrong_scope.saif POWER_SCOPE=chebec_rsu_tb/dut POWER_OUT=$(SELFTEST_DIR)/power.rpt $(CHECK_SHELL) scripts/power_report.tcl,power: missing)
 	$(call expect_fail,netlist_from_def,NETLIST_DEF=$(CASES)/no_such.def NETLIST_OUT=$(SELFTEST_DIR)/stitched.v $(CHECK_SHELL) scripts/def_to_verilog.tcl,netlist: missing)
+	$(call expect_fail,floorplan_compact_utilization,python3 scripts/check_floorplan.py --plan compact --def $(CASES)/compact_floorplan_bad.def --only utilization,is outside 60 +/- 2%)
+	$(call expect_fail,floorplan_compact_die,python3 scripts/check_floorplan.py --plan compact --def $(CASES)/compact_floorplan_bad.def --only utilization,the die is 60000 um2)
+	$(call expect_fail,floorplan_compact_outline_die,python3 scripts/check_floorplan.py --plan compact --def $(CASES)/floorplan_bad.def --only utilization --flow $(CASES)/compact_outline_bad.mk,makes a die of 57388 um2)
+	$(call expect_fail,floorplan_compact_outline_rows,python3 scripts/check_floorplan.py --plan compact --def $(CASES)/floorplan_bad.def --only utilization --flow $(CASES)/compact_outline_bad.mk,not a whole number of 0.27 um rows)
+	$(call expect_fail,floorplan_compact_outline_missing,python3 scripts/check_floorplan.py --plan compact --def $(CASES)/floorplan_bad.def --only utilization --flow $(CASES)/flow_utilization_bad.mk,no CORE_SIZE line)
+	$(call expect_fail,floorplan_compact_outline_unread,python3 scripts/check_floorplan.py --plan compact --def $(CASES)/floorplan_bad.def --only utilization --flow $(CASES)/compact_outline_unread.mk,can't read $(CASES)/compact_outline_unread.mk)
+	$(call expect_fail,floorplan_tracker_gap,python3 scripts/check_floorplan.py --plan compact --def $(CASES)/compact_floorplan_bad.def --only tracker,2 of 9 tracker cells lie outside the gap)
+	$(call expect_fail,floorplan_tracker_none,python3 scripts/check_floorplan.py --plan compact --def $(CASES)/floorplan_bad.def --only tracker,no standard cell named u_fetch_tracker.*)
+	$(call expect_fail,floorplan_tracker_plan,python3 scripts/check_floorplan.py --def $(CASES)/compact_floorplan_bad.def --only tracker,run this section with --plan compact)
 	$(call expect_fail,release_hashes,python3 scripts/check_release_hashes.py --flow $(CASES)/release_flow --record $(CASES)/release_hashes_altered.csv,7_b0.v differs)
 	@$(MAKE) --no-print-directory cell-classes-selftest CHECK_DIR=$(CHECK_DIR)
 	@echo "selftest: every check failed on its bad input"
