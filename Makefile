@@ -81,49 +81,69 @@ images: $(PLACE_DEF)
 	python3 flow/shrink_png.py $(FLOW_DIR)/placement_full.png $(IMAGE_DIR)/placement.png 2
 	@ls -l $(IMAGE_DIR)/placement.png $(IMAGE_DIR)/placement_density.png
 
-# Whole sign-off of both revisions: rebuild A0 to GDS and B0 from it, run the sign-off command on
-# each revision's configuration, and the project's own checks of what it does not measure on each
-# layout. Every step runs, and the target fails if any of them fails.
-# The two sign-off commands run one after the other, B0 first: in their first hour (rule, layout,
-# simulation and mutant checks) each command reached about 27 GB with its workers, so two side by
-# side exhausted the machine's 47 GB (run signoff-7). SIGNOFF_SIDE_BY_SIDE=1 starts both at once on
-# a machine with twice the memory. The own checks run beside the first command.
-# SIGNOFF_A0_ARGS and SIGNOFF_B0_ARGS pass options to each run, such as --release, or --record
-# for a revision's first run.
+# Whole sign-off of the revisions in SIGNOFF_REVISIONS (b0, a0 and compact by default): rebuild each
+# revision's layout, run the sign-off command on its configuration, and the project's own checks of
+# what the command does not measure on its layout. Every step runs, and the target fails if any of
+# them fails. Each command takes 2 to 2.5 hours, so name one or two revisions for a working session,
+# such as SIGNOFF_REVISIONS=compact.
+# The commands run one after the other: in their first hour (rule, layout, simulation and mutant
+# checks) each command reached about 27 GB with its workers, so two side by side exhausted the
+# machine's 47 GB (run signoff-7). SIGNOFF_SIDE_BY_SIDE=1 starts them at once on a machine with more
+# memory. The own checks run beside the first command.
+# SIGNOFF_A0_ARGS, SIGNOFF_B0_ARGS and SIGNOFF_COMPACT_ARGS pass options to each run, such as
+# --release, or --record for a revision's first run.
+SIGNOFF_REVISIONS ?= b0 a0 compact
 SIGNOFF_JOBS ?= 4
 SIGNOFF_A0_ARGS ?=
 SIGNOFF_B0_ARGS ?=
+SIGNOFF_COMPACT_ARGS ?=
 SIGNOFF_SIDE_BY_SIDE ?= 0
-SIGNOFF_A0 = signoff run signoff/chebec_rsu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_A0_ARGS) > build/logs/signoff_a0.log 2>&1
-SIGNOFF_B0 = signoff run signoff/chebec_rsu_b0.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_B0_ARGS) > build/logs/signoff_b0.log 2>&1
+SIGNOFF_CONFIG_a0 = signoff/chebec_rsu.toml
+SIGNOFF_CONFIG_b0 = signoff/chebec_rsu_b0.toml
+SIGNOFF_CONFIG_compact = signoff/chebec_rsu_compact.toml
+SIGNOFF_RUN_ARGS_a0 = $(SIGNOFF_A0_ARGS)
+SIGNOFF_RUN_ARGS_b0 = $(SIGNOFF_B0_ARGS)
+SIGNOFF_RUN_ARGS_compact = $(SIGNOFF_COMPACT_ARGS)
+SIGNOFF_LAYOUT_a0 = gds final-timing
+SIGNOFF_LAYOUT_b0 = gds final-timing b0
+SIGNOFF_LAYOUT_compact = compact
+signoff_command = signoff run $(SIGNOFF_CONFIG_$(1)) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS_$(1)) > build/logs/signoff_$(1).log 2>&1
 B0_CHECKS = FINAL_DEF=$(FLOW_DIR)/7_b0.def FINAL_SPEF=$(FLOW_DIR)/7_b0.spef FINAL_NETLIST=$(FLOW_DIR)/7_b0.v \
   FUNC_SDC=constraints/b0/func.sdc CHECK_DIR=build/checks_b0
-.PHONY: signoff own-checks own-checks-b0
-signoff: gds final-timing b0
-	@mkdir -p build/logs && rm -f build/logs/own_checks_a0.rc build/logs/own_checks_b0.rc
+COMPACT_DIR = build/compact
+COMPACT_CHECKS = FLOW_DIR=$(COMPACT_DIR) PLACE_DEF=$(COMPACT_DIR)/3_place.def FINAL_DEF=$(COMPACT_DIR)/7_eco.def \
+  FINAL_SPEF=$(COMPACT_DIR)/7_eco.spef FINAL_NETLIST=$(COMPACT_DIR)/7_eco.v FUNC_SDC=constraints/compact/func.sdc \
+  CHECK_DIR=build/checks_compact FLOORPLAN_PLAN=compact FLOORPLAN_PLACED_ONLY=outline,keepouts,pins,macros,scan,layers,tracker
+.PHONY: signoff own-checks own-checks-a0 own-checks-b0 own-checks-compact
+signoff:
+	@$(MAKE) --no-print-directory $(sort $(foreach revision,$(SIGNOFF_REVISIONS),$(SIGNOFF_LAYOUT_$(revision))))
+	@mkdir -p build/logs && rm -f $(foreach revision,$(SIGNOFF_REVISIONS),build/logs/own_checks_$(revision).rc)
 	@status=0; \
-	{ $(MAKE) --no-print-directory own-checks > build/logs/own_checks_a0.log 2>&1; echo $$? > build/logs/own_checks_a0.rc; \
-	  $(MAKE) --no-print-directory own-checks-b0 > build/logs/own_checks_b0.log 2>&1; echo $$? > build/logs/own_checks_b0.rc; } & own=$$!; \
+	{ for revision in $(SIGNOFF_REVISIONS); do \
+	    $(MAKE) --no-print-directory own-checks-$$revision > build/logs/own_checks_$$revision.log 2>&1; \
+	    echo $$? > build/logs/own_checks_$$revision.rc; \
+	  done; } & own=$$!; \
 	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
-	  echo "signoff: A0 and B0 side by side, logs in build/logs"; \
-	  $(SIGNOFF_A0) & a0=$$!; $(SIGNOFF_B0) & b0=$$!; \
-	  wait $$a0 || status=1; wait $$b0 || status=1; \
+	  echo "signoff: $(SIGNOFF_REVISIONS) side by side, logs in build/logs"; \
+	  pids=""; \
+	  $(foreach revision,$(SIGNOFF_REVISIONS),{ $(call signoff_command,$(revision)); } & pids="$$pids $$!";) \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
 	else \
-	  echo "signoff: B0, then A0, logs in build/logs"; \
-	  $(SIGNOFF_B0) || status=1; \
-	  $(SIGNOFF_A0) || status=1; \
+	  echo "signoff: $(SIGNOFF_REVISIONS) one after the other, logs in build/logs"; \
+	  $(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_command,$(revision)) || status=1;) \
 	fi; \
 	wait $$own; \
-	for rev in a0 b0; do \
-	  rc=$$(cat build/logs/own_checks_$$rev.rc 2>/dev/null || echo missing); \
-	  [ "$$rc" = 0 ] || { echo "signoff: own checks of $$rev failed ($$rc)"; status=1; }; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  rc=$$(cat build/logs/own_checks_$$revision.rc 2>/dev/null || echo missing); \
+	  [ "$$rc" = 0 ] || { echo "signoff: own checks of $$revision failed ($$rc)"; status=1; }; \
+	  grep -E "^(check|signoff|selftest|b0_exposure|xprop|scan|power|clock|cells|floorplan)" build/logs/own_checks_$$revision.log | tail -20; \
 	done; \
-	for log in own_checks_a0 own_checks_b0; do grep -E "^(check|signoff|selftest|b0_exposure|xprop|scan|power|clock|cells|floorplan)" build/logs/$$log.log | tail -20; done; \
-	echo "A0: $$(tail -1 build/logs/signoff_a0.log)"; \
-	echo "B0: $$(tail -1 build/logs/signoff_b0.log)"; \
+	for revision in $(SIGNOFF_REVISIONS); do echo "$$revision: $$(tail -1 build/logs/signoff_$$revision.log)"; done; \
 	exit $$status
 
-own-checks:
+own-checks: own-checks-a0
+
+own-checks-a0:
 	@status=0; \
 	for check in check-scan-shift check-xprop check-targets; do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed on A0"; status=1; }; \
@@ -134,5 +154,12 @@ own-checks-b0:
 	@status=0; \
 	for check in check-scan-shift check-xprop check-targets check-frozen-grid; do \
 	  $(MAKE) --no-print-directory $$check $(B0_CHECKS) || { echo "signoff: $$check failed on B0"; status=1; }; \
+	done; \
+	exit $$status
+
+own-checks-compact:
+	@status=0; \
+	for check in check-floorplan check-scan-shift check-xprop check-targets; do \
+	  $(MAKE) --no-print-directory $$check $(COMPACT_CHECKS) || { echo "signoff: $$check failed on the compact derivative"; status=1; }; \
 	done; \
 	exit $$status

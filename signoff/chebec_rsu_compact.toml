@@ -1,0 +1,69 @@
+# Chebec-RSU compact derivative sign-off configuration
+include = "signoff/chebec_rsu_compact.limits.toml"
+design = "design.json"
+patience = 4
+
+# The flow's output folder; another run's folder can be judged with -D flow=FOLDER
+[vars]
+flow = "build/compact"
+
+[files]
+synth = "$flow/1_synth.v"
+def = "$flow/7_eco.def"
+gds = "$flow/7_eco.gds"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/compact/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/compact/shift.sdc"]
+
+# Scan is stitched after the first global placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[power]
+workload = "test=workload"
+
+# CTRL holds two bits; the register map ignores the other write data bits
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata"]
+reason = "CTRL is the only writable register and has two bits; the interface's register map ignores write data bits 31:2"
+
+# Crossings between clk and apb_pclk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ctrl_request", "u_apb_regs.ctrl_ack", "u_apb_regs.status_request", "u_apb_regs.status_ack"]
+reason = "the four-phase handshake bits of the CTRL and status crossings, each through a two-flop rsu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.ctrl_held"]
+reason = "CTRL is held stable while its request is high and is taken in clk only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.status_held"]
+reason = "the counter snapshot is held stable while its request is high and is taken in apb_pclk only after the synchronized request rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "the APB reset asserts asynchronously and is released through its two-flop synchronizer"
