@@ -32,7 +32,9 @@ LAYOUT_SETTINGS := CORE_SIZE=$(CORE_SIZE) REGION_WIDTHS=$(REGION_WIDTHS) ROW_SPA
 # The derivative needs no ECO budget, so slew is repaired to 110 ps less 5% after the tree, after each
 # hold repair and on the global routes. Hold is repaired to 5 ps over the 10 ps uncertainty, the same
 # 15 ps in all that A0 kept. Timing-driven placement keeps none of its own buffering, and sizing gives
-# slack beyond the target back for area. Placement and setup repair run under A0's 150 ps limit,
+# slack beyond the target back for area. Placement spreads cells to 46%, just over the 43% that the
+# cells need, which kept the channels from filling: at 55% detailed routing stalled at 35,000
+# violations. Placement and setup repair run under A0's 150 ps limit,
 # with A0's 28% margin, and the 110 ps limit is repaired after them: setup repair under 110 ps took
 # 650 um2 more for the same slack.
 PLACE_MAX_TRANSITION := 150
@@ -40,6 +42,7 @@ RELAX_MAX_TRANSITION := 150
 RELAX_SLEW_MARGIN := 28
 MAX_TRANSITION := 110
 PLACE_KEEP_RESIZE := 0
+PLACE_DENSITY := 0.46
 SPEND_SLACK := 1
 ROUTE_SPEND_SLACK := 0
 SLEW_MARGIN := 5
@@ -49,8 +52,18 @@ LAYOUT_SETTINGS += PLACE_KEEP_RESIZE=$(PLACE_KEEP_RESIZE) SPEND_SLACK=$(SPEND_SL
   SLEW_MARGIN=$(SLEW_MARGIN) \
   ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SLEW_AFTER_HOLD=1 \
   SLEW_BUFFERS_ONLY=1 PLACE_MAX_TRANSITION=$(PLACE_MAX_TRANSITION) RELAX_MAX_TRANSITION=$(RELAX_MAX_TRANSITION) \
-  RELAX_SLEW_MARGIN=$(RELAX_SLEW_MARGIN) MAX_TRANSITION=$(MAX_TRANSITION)
+  RELAX_SLEW_MARGIN=$(RELAX_SLEW_MARGIN) MAX_TRANSITION=$(MAX_TRANSITION) PLACE_DENSITY=$(PLACE_DENSITY)
+
+# Routing
+# Global routing keeps A0's reserve on M2 but half of it on M3 to M7. With A0's reserve the repaired
+# design failed global routing at the word channel of bank 2 (3,956 nets on 3,766 tracks).
+ROUTE_LAYER_ADJUSTMENTS := 0.3,0.1,0.05
+LAYOUT_SETTINGS += ROUTE_LAYER_ADJUSTMENTS=$(ROUTE_LAYER_ADJUSTMENTS)
 
 # Closing ECO on the routed layout
-# The final timing was read with the derivative's own 10 ps, so the ECO's threshold is its margin alone.
-ECO_SETTINGS := START_HOLD_UNCERTAINTY=10 ECO_HOLD_UNCERTAINTY=10 ECO_SLEW_MARGIN=5 SLEW_BUFFERS_ONLY=1
+# The final timing was read with the derivative's own 10 ps, so the hold threshold is the margin alone.
+# Setup is repaired on the extracted wires to 45 ps in the ECO's own timer, because rerouting the changed
+# nets in crowded channels gave back about 27 ps. A second round from the first round's extraction,
+# with a margin of 45 or 10 ps, ended worse than the first (runs/compact_closure.rst).
+ECO_SETTINGS := START_HOLD_UNCERTAINTY=10 ECO_HOLD_UNCERTAINTY=10 ECO_SLEW_MARGIN=5 SLEW_BUFFERS_ONLY=1 \
+  ECO_SETUP_MARGIN=45

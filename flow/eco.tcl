@@ -33,6 +33,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # repair. Free it, but keep its own paths out, since sign-off holds it constant in every mode.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+source flow/slew.tcl
 
 set block [ord::get_db_block]
 set reports $flow_dir/${label}_reports
@@ -89,7 +90,20 @@ if {[info exists ::env(ECO_SLEW_MARGIN)]} { set slew_margin $::env(ECO_SLEW_MARG
 puts "$label: slew margin $slew_margin%"
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin 3
+repair_slew $slew_margin 3
+
+# Repair setup on the extracted wires where the settings ask for it
+# A derivative's own layout may end its routing with setup misses that the global routes did not show.
+# The port buffers stay, as in the flow's setup repairs.
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  source flow/ports.tcl
+  hold_port_buffers 1
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  hold_port_buffers 0
+  foreach corner {ss ff} {
+    puts "$label: after setup repair, $corner setup slack [worst_slack max $corner] ps, hold slack [worst_slack min $corner] ps"
+  }
+}
 
 # Read the hold and setup slack of the routed layout
 # This session's timer reads port delays against another reference register than sign-off when two

@@ -16,6 +16,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Place once without timing to find the flops' neighbourhoods and the pins' best slots
 set density 0.55
+if {[info exists ::env(PLACE_DENSITY)]} { set density $::env(PLACE_DENSITY) }
 global_placement -skip_io -density $density
 source flow/pins.tcl
 
@@ -26,11 +27,14 @@ source flow/scan_stitch.tcl
 # placement and leave registers where the wires put them, because spreading registers along
 # the late paths scatters each bank's flops over the whole die.
 # The settings may keep the placer's own buffering and sizing out of the netlist, so that the
-# repairs after placement alone size it, and may have sizing give slack beyond the target back
-# for area.
+# repairs after placement alone size it, may have sizing give slack beyond the target back for
+# area, and may spread cells out of crowded routing.
 set placement_args {}
 if {[info exists ::env(SPEND_SLACK)]} {
   set_opt_config -spend_slack $::env(SPEND_SLACK)
+}
+if {[info exists ::env(PLACE_ROUTABILITY)]} {
+  lappend placement_args -routability_driven
 }
 if {[info exists ::env(PLACE_KEEP_RESIZE)]} {
   lappend placement_args -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE)

@@ -79,8 +79,8 @@ relax_transition $slew_margin $cap_margin
 source flow/ports.tcl
 puts "repair: [hold_port_buffers 1] port buffers held in setup repair"
 repair_timing -setup -setup_margin $setup_margin
+restore_transition $slew_margin $cap_margin $setup_margin
 hold_port_buffers 0
-restore_transition $slew_margin $cap_margin
 
 # Repair hold at both corners
 set before [lmap inst [$block getInsts] { $inst getName }]

@@ -85,8 +85,8 @@ if {$global_stage} {
   source flow/ports.tcl
   puts "route: [hold_port_buffers 1] port buffers held in setup repair"
   repair_timing -setup -setup_margin $setup_margin
+  restore_transition $slew_margin $cap_margin $setup_margin
   hold_port_buffers 0
-  restore_transition $slew_margin $cap_margin
   repair_timing -hold -hold_margin $hold_margin
   if {[info exists ::env(SLEW_AFTER_HOLD)]} {
     repair_slew $slew_margin $cap_margin

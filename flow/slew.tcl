@@ -23,8 +23,10 @@ proc relax_transition {slew_margin cap_margin} {
   repair_slew $::env(RELAX_SLEW_MARGIN) $cap_margin
 }
 
-proc restore_transition {slew_margin cap_margin} {
+proc restore_transition {slew_margin cap_margin setup_margin} {
   if {![info exists ::env(RELAX_MAX_TRANSITION)]} return
   set_max_transition $::env(MAX_TRANSITION) [current_design]
   repair_slew $slew_margin $cap_margin
+  # Repair setup again, since the buffers just added lie on paths that setup repair had closed
+  repair_timing -setup -setup_margin $setup_margin
 }

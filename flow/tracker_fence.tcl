@@ -47,6 +47,22 @@ while {[llength $candidates]} {
   dict set tracker $name $inst
   lappend candidates {*}[input_drivers $inst]
 }
+# Add the clock gates that clock only the tracker
+# Synthesis gates the clock of each register bank with an enable. A gate outside the fence drew the
+# tracker's clock branches across the die and left its registers 140 ps late at SS.
+foreach inst [$fence_block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $tracker [$inst getName]]} continue
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set loads [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]} }]
+  if {![llength $loads]} continue
+  set private 1
+  foreach name $loads {
+    if {![dict exists $tracker $name]} { set private 0 }
+  }
+  if {$private} { dict set tracker [$inst getName] $inst }
+}
+
 # Add the registers that the settings name, such as the command's slot, whose save look-up reaches
 # every slot of the tracker in the cycle after the command port
 if {[info exists ::env(TRACKER_FENCE_ALSO)]} {
