@@ -74,9 +74,9 @@ proc classify {name master type} {
   if {[regexp {^(clkbuf_\S+|macro_clock_[a-z_]+\d*|port_clock_delay\d*)$} $name]} {
     return [expr {$buffer ? "clock_tree" : ""}]
   }
-  if {[regexp {^(rebuffer|load_slew|split)\d+$} $name]} { return [expr {$buffer ? "repair" : ""}] }
+  if {[regexp {^(rebuffer|load_slew|split|wire)\d+$} $name]} { return [expr {$buffer ? "repair" : ""}] }
   if {[regexp {^remap\d+$} $name]} { return repair }
-  if {[regexp {^hold\d+$} $name]} { return [expr {$buffer ? "hold" : ""}] }
+  if {[regexp {^(hold|b0_hold|eco_hold)\d+$} $name]} { return [expr {$buffer ? "hold" : ""}] }
   if {[regexp {^_\d+_$} $name] || [string first . $name] >= 0} { return synthesis }
   return {}
 }

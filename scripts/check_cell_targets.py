@@ -13,8 +13,9 @@ from rsu_layout import CheckError, say
 SLVT_SHARE_MAX = 0.25
 HOLD_AREA_SHARE_MAX = 0.10
 
-# The router's hold repair names each buffer that it inserts hold<N>, and the B0 ECO its delay cells b0_hold<N>
-HOLD_NAME = re.compile(r"^(b0_)?hold\d+$")
+# The router's hold repair names each buffer that it inserts hold<N>, and the B0 and closing ECOs their
+# delay cells b0_hold<N> and eco_hold<N>
+HOLD_NAME = re.compile(r"^(b0_|eco_)?hold\d+$")
 
 
 def logic_cells(design, lef):
