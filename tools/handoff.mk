@@ -7,12 +7,16 @@ SIGNOFF_REPORTS ?= build/signoff
 # Inputs of each revision
 HANDOFF_LAYOUT_a0 = $(FLOW_DIR)/6_final
 HANDOFF_LAYOUT_b0 = $(FLOW_DIR)/7_b0
+HANDOFF_LAYOUT_compact = $(COMPACT_DIR)/7_eco
 HANDOFF_SDC_a0 ?= constraints
 HANDOFF_SDC_b0 ?= constraints/b0
+HANDOFF_SDC_compact ?= constraints/compact
 HANDOFF_SIGNOFF_a0 ?= $(SIGNOFF_REPORTS)/chebec_rsu
 HANDOFF_SIGNOFF_b0 ?= $(SIGNOFF_REPORTS)/chebec_rsu_b0
+HANDOFF_SIGNOFF_compact ?= $(SIGNOFF_REPORTS)/chebec_rsu_compact
 HANDOFF_BUILD_a0 = run 'make gds final-timing' first
 HANDOFF_BUILD_b0 = run 'make b0' first
+HANDOFF_BUILD_compact = run 'make compact' first
 
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES := func shift
@@ -20,13 +24,15 @@ handoff_views = $(addprefix $(HANDOFF_DIR)/$(1)/chebec_rsu,.gds .odb .def .v .le
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
   $(HANDOFF_DIR)/$(1)/signoff/report.json $(HANDOFF_WORK)/$(1)/corners.pass
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-selftest
+.PHONY: handoff handoff-a0 handoff-b0 handoff-compact handoff-selftest
 
-handoff: handoff-a0 handoff-b0
+handoff: handoff-a0 handoff-b0 handoff-compact
 handoff-a0: $(call handoff_views,a0)
 	@ls -l $(HANDOFF_DIR)/a0 $(HANDOFF_DIR)/a0/signoff
 handoff-b0: $(call handoff_views,b0)
 	@ls -l $(HANDOFF_DIR)/b0 $(HANDOFF_DIR)/b0/signoff
+handoff-compact: $(call handoff_views,compact)
+	@ls -l $(HANDOFF_DIR)/compact $(HANDOFF_DIR)/compact/signoff
 
 # Fail on a missing input: $(1) files, $(2) what makes them
 handoff_require = @for file in $(1); do \
@@ -130,7 +136,7 @@ $(HANDOFF_DIR)/$(1)/signoff/report.json: $(HANDOFF_WORK)/$(1)/signoff.sum $(HAND
 
 endef
 
-$(foreach revision,a0 b0,$(eval $(call handoff_revision,$(revision))))
+$(foreach revision,a0 b0 compact,$(eval $(call handoff_revision,$(revision))))
 
 # The abstract check on an abstract that leaves M7 open, and the corner check on
 # a fast model that is a copy of the slow one, must fail
