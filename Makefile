@@ -14,6 +14,7 @@ ECO_SETTINGS :=
 
 # Settings of a derivative layout of the same design, in its own flow folder
 VARIANT ?=
+COMPACT_DIR := build/compact
 ifeq ($(VARIANT),compact)
 include flow/compact.mk
 endif
@@ -110,7 +111,6 @@ SIGNOFF_LAYOUT_compact = compact
 signoff_command = signoff run $(SIGNOFF_CONFIG_$(1)) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS_$(1)) > build/logs/signoff_$(1).log 2>&1
 B0_CHECKS = FINAL_DEF=$(FLOW_DIR)/7_b0.def FINAL_SPEF=$(FLOW_DIR)/7_b0.spef FINAL_NETLIST=$(FLOW_DIR)/7_b0.v \
   FUNC_SDC=constraints/b0/func.sdc CHECK_DIR=build/checks_b0
-COMPACT_DIR = build/compact
 COMPACT_CHECKS = FLOW_DIR=$(COMPACT_DIR) PLACE_DEF=$(COMPACT_DIR)/3_place.def FINAL_DEF=$(COMPACT_DIR)/7_eco.def \
   FINAL_SPEF=$(COMPACT_DIR)/7_eco.spef FINAL_NETLIST=$(COMPACT_DIR)/7_eco.v FUNC_SDC=constraints/compact/func.sdc \
   CHECK_DIR=build/checks_compact FLOORPLAN_PLAN=compact FLOORPLAN_PLACED_ONLY=outline,keepouts,pins,macros,scan,layers,tracker
