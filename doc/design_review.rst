@@ -233,3 +233,69 @@ it. Bench runs are named as in the specification section "Verification".
        are given.
      - scan shift simulation script, four-state simulation script,
        ``reset_core``, ``reset_apb``
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (specification section "Compact derivative")
+and its limits were reviewed against the budgets before design work. Rows D1 to
+D5 give what that review found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 12 30 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A core of 192 x 288 um with the 2.16 um pin margin gives a 57,388 um2
+       die, and rounding the height up to eight-row groups as A0's script
+       does gives 57,615 um2, both over the 57,300 um2 limit.
+     - blocks a target
+     - The core is 192.078 x 287.28 um, 1,064 rows with the height rounded
+       down, and the die 196.40 x 291.60 um, 57,270 um2, 1.485:1.
+     - ``check_floorplan.py --plan compact`` (die, rows and outline setting,
+       with a bad-input case of 192 x 288 um) and sign-off's
+       ``die_area_um2`` goal
+   * - D2
+     - A0 repaired slew once after the clock tree and on the global routes,
+       before hold repair, and its hold delay cells on the ``mem_req_data``
+       outputs left 412 pins over 110 ps (worst 132.7 ps). One repair on the
+       legalized placement leaves every later hold cell and routed net
+       unrepaired.
+     - blocks a target
+     - Slew is repaired after placement, after the clock tree, after each
+       hold repair and on the global routes to 110 ps less 5%, with buffers
+       alone, and by the closing ECO on the extracted wires.
+     - the worst data transition at SS in the derivative's sign-off, and the
+       limits reports of each repair stage (run record "Compact derivative
+       closure")
+   * - D3
+     - The cell-area goal had no budget. On A0's own layout the tighter
+       figures give 14,207 um2 (B0), over a goal of 14,199 um2, and at 10 ps
+       of hold uncertainty every repaired endpoint needs more delay.
+     - blocks a target
+     - The area is budgeted by class in the specification, with the tighter
+       figures costed and the savings to measure named.
+     - the size record by class of the derivative beside A0's (run record
+       "Compact derivative closure") and sign-off's ``cell_area_um2`` goal
+   * - D4
+     - With A0's macro placement the row gaps fall from 32.6 to 25 um. Across
+       the stack and state macros' west faces M4 and M6 tracks fall by about
+       15% while the crossing nets stay, so demand per track rises by about
+       18%.
+     - risk to routing
+     - The first run is a global route of the frozen netlist in the new
+       outline with A0's repair settings, judged on overflow and on the
+       congestion at that cut before any repair setting changes.
+     - run record "Compact derivative, first global route", with its demand
+       map and the guides across both cuts
+   * - D5
+     - Goals of 14,200 um2 and 81.5 mW let a layout larger or hungrier than
+       A0 (14,199.4 um2, 81.4888 mW) pass.
+     - weak limit
+     - The goals are 14,199 um2 and 81.48 mW.
+     - sign-off's ``goals`` check on the derivative

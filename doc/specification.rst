@@ -767,6 +767,225 @@ raises its hold and transition repair margins and the pass is repeated. A0 still
 signs off at its own figures, and the run record gives the count and the
 margins.
 
+Compact derivative
+------------------
+
+The compact derivative is a new layout of the same design for a cost-reduced ray
+core: the RTL frozen at 77b04ff with ``N`` = 2, the twelve macros, the ports and
+their edges, the clocks, modes, port budgets, scan and clock gating of A0, and
+A0's testbench. It is built from synthesis in ``build/compact`` by ``make
+compact`` with the settings of ``flow/compact.mk`` and is judged by
+``signoff/chebec_rsu_compact.toml``. Its layout is laid out after the
+reliability review of first silicon, so it takes B0's 10 ps of hold uncertainty
+and 110 ps data transition from its first run and needs no ECO budget. Every
+other target is A0's. Synthesis reads A0's functional constraints, which differ
+from the derivative's only in the hold uncertainty and the transition limit
+that layout repairs, so the derivative starts from A0's netlist.
+
+Outline
+~~~~~~~
+
+The outline is 60% of A0's routed cells and macros at 1.5:1, taller than wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - A0's routed cells and macros
+     - 14,199 + 18,673 = 32,872 um2
+   * - Core area at 60%
+     - 32,872 / 0.60 = 54,787 um2, so 191.1 x 286.7 um at 1.5:1
+   * - Core width
+     - 192.078 um, 3,557 sites of 0.054 um
+   * - Core height
+     - 1.5 x 192.078 = 288.1 um rounded down to whole rows of 0.27 um,
+       1,064 rows or 287.28 um
+   * - Die
+     - 2.16 um of pin margin on each side, 196.398 x 291.600 um = 57,270 um2
+       against the specification's limit of 57,300 um2, 1.485:1
+
+Rounding the height up to eight-row groups, as A0's floorplan script does, or
+taking 288 um, gives a die of 57,615 or 57,388 um2, over the limit, so the
+derivative's height is rounded down (finding D1 of the design review).
+
+Regions and row spaces
+~~~~~~~~~~~~~~~~~~~~~~
+
+A0's order is kept from west to east (west strip, stack and ray macros, word
+channel, state macro, east region) and from north to south (banks 0 to 3). The
+three macro columns take 99.75 um of the 192.078 um core, which leaves 92.33 um
+for the strip, the word channel and the east region. A0's routed layout was cut
+along its macro edges and its standard-cell area summed in each piece, with the
+fetch-order tracker apart (its 5,755 cells and 908 um2 found as the cells whose
+every load is the tracker's, since the netlist is flat):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - A0 width
+     - A0 cells (um2)
+     - Pin bands
+     - Derivative width
+   * - West strip
+     - 36.29 um
+     - 3,900
+     - one, 3.24 um
+     - 37.59 um
+   * - Word channel
+     - 26.81 um
+     - 2,142
+     - two, 6.48 um
+     - 25.35 um
+   * - East region
+     - 48.34 um
+     - 3,336
+     - none
+     - 29.39 um
+
+Each derivative width holds its region's A0 cell area at one density (0.881 um
+of width per 100 um2 of cells beside its pin bands), so that no region runs
+denser than the rest. In A0 the east region was the emptiest (22%) and the strip
+the fullest (37%).
+
+Four macro rows take 187.2 um of the 287.28 um core height, which leaves 100.08
+um for the space above each row and below the last. In A0 the cells took a third
+of the spaces in the macro columns (4,310 um2 in 132.5 um by 99.75 um), so a
+third of the derivative's 100.08 um is shared by cell area and two thirds by
+routing. The routing share goes half to the north and south margins and whole
+to each gap between rows, as in A0, where each bank had about as much room
+above its macros as below. The cell share follows A0's cells in the macro
+columns of each space, with the tracker moved into the gap between banks 1 and
+2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Space
+     - A0 cells in the macro columns (um2)
+     - Routing share
+     - Cell share
+     - Derivative
+   * - North of bank 0
+     - 219
+     - 8.34 um
+     - 1.51 um
+     - 9.85 um
+   * - Banks 0 and 1
+     - 1,451
+     - 16.68 um
+     - 10.04 um
+     - 26.72 um
+   * - Banks 1 and 2
+     - 1,293 and the tracker's 908
+     - 16.68 um
+     - 15.22 um
+     - 31.90 um
+   * - Banks 2 and 3
+     - 939
+     - 16.68 um
+     - 6.50 um
+     - 23.18 um
+   * - South of bank 3
+     - 13
+     - 8.34 um
+     - 0.09 um
+     - 8.43 um
+
+Macro rows snap to 2.16 um, so the spaces come out within 1.1 um of these. The
+traversal pins of each bank span its macro row and half of each space beside
+it, and the tracker's pins the middle of the gap between banks 1 and 2.
+
+The tracker is held in its gap by a fence just east of the strip, from the
+stack macros' west edge, between the macro halos. The fence takes the tracker's
+registers, its whole private logic and the synthesis clock gates that clock only
+the tracker (5,433 cells and 918 um2 after the scan swap) at 65% with a fifth
+more for repair, which gives 39.74 to 103.36 um by 131.04 to 157.68 um. It also
+takes the command's slot registers (``u_cmd.port_slot``), since a save's tracker
+look-up reaches every slot in the cycle after the command port, and placed in the
+north end of the east region they missed by 116 ps (run record "Compact
+derivative closure").
+
+The power grid keeps A0's straps but for M6, whose strap pairs stand at twice
+A0's pitch (10.8 um). M6 is the only horizontal layer over the macros, and the
+pairs at 5.4 um took about an eighth of its tracks from the buses that cross the
+macro field. A0's static drop was 0.51% against the 3% limit.
+
+Area budget
+~~~~~~~~~~~
+
+The derivative's standard-cell area must not exceed A0's routed 14,199 um2,
+although its hold and transition figures are tighter. The budget was set by
+class before the first routed run, from A0's routed classes, with the tighter
+figures costed as B0's ECO found them on A0's layout (8 um2 net for 10 ps of
+hold uncertainty and 110 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - A0 routed (um2)
+     - Budget (um2)
+     - Basis
+   * - logic from synthesis, with the scan flops
+     - 10,604
+     - 10,604
+     - the same netlist
+   * - clock gates
+     - 922
+     - 922
+     - the same gates
+   * - port buffers and scan enable tree
+     - 321
+     - 321
+     - the same ports and chains
+   * - clock tree
+     - 132
+     - 132
+     - the same tree settings
+   * - hold cells
+     - 519
+     - 523
+     - 15 ps of hold target at repair in both, 10 ps plus 5 ps of margin
+       against A0's 5 ps plus 10 ps
+   * - setup and slew repair
+     - 1,702
+     - 1,698
+     - A0's, with 4 um2 for 110 ps, less 8 um2 that the savings below must
+       pay
+   * - total
+     - 14,199
+     - 14,199
+     -
+
+The savings to be measured are the buffers that timing-driven placement keeps
+(1,411 um2 in A0), cells on short nets that wire length does not explain, and
+downsizing where setup slack is positive (A0 ended at +64 ps). The run record
+"Compact derivative closure" gives the measured classes at placement and at the
+end beside A0's.
+
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
+
+Placement spreads the cells to a density of 46%, just over the 43% that they
+need, and keeps none of its own buffering. Slew is repaired after placement,
+after the clock tree, after each hold repair and on the global routes, and every
+slew repair uses buffers alone, since the hold repair's delay cells strung along
+a data path cost 400 ps of setup. Setup repair keeps every cell that it sizes or
+adds within the transition limit, and under 110 ps it cost 650 um2 more than under
+150 ps for the same slack, so placement and setup repair run under 150 ps with
+A0's 28% margin, and then the 110 ps limit is repaired to 5% under it and setup
+repaired again. Hold is repaired to 5 ps over the 10 ps uncertainty, which is the
+15 ps that A0 kept, and again after each slew repair that follows it. Global
+routing keeps A0's reserve on M2 and half of it on M3 to M7.
+
+The closing ECO (``flow/eco.tcl``, shared with B0) works on the routed database
+with the extracted wires. It repairs slew to 5% under 110 ps, setup to 45 ps in
+its own timer, since rerouting the changed nets gave back about 27 ps, and hold
+from the flow's final timing, which is OpenROAD's extraction and timer and equals
+sign-off's.
+
 Verification
 ------------
 
