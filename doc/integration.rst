@@ -12,7 +12,9 @@ them in the Chebec-RSU specification.
 The block is delivered in two revisions. A0 is the routed design. B0 is a timing
 ECO on the routed A0 database with the same RTL, outline, pins, macros, clock tree
 and power grid, so you can swap one for the other without changes to the ray core.
-The section "A0 and B0" lists what differs.
+The section "A0 and B0" lists what differs, and the section "Compact derivative"
+gives the outline, pins, supply straps and clock arrivals of a smaller layout of
+the same design.
 
 Figures on this page were read from the layout of run signoff-5 (the flow at
 commit f881cdd). Release 1.0 (commit 5d1e9d5, run signoff-9) rebuilt that A0
@@ -429,3 +431,82 @@ record "B0 stepping" explains B0's changes.
    * - Sign-off verdict
      - SIGNOFF PASS with the release bars (signoff-9)
      - SIGNOFF PASS with the release bars (signoff-9)
+
+Compact derivative
+------------------
+
+The compact derivative is the same design in a smaller outline for a
+cost-reduced ray core, with B0's 10 ps of hold uncertainty and 110 ps data
+transition. Its ports, their edges and their order from north to south and west
+to east, its clocks, modes, port budgets and scan chains are A0's, so the ray
+core's logic around it is the same. It is not signed off yet (the README's
+section "Compact derivative"), and its views are built by ``make
+handoff-compact``. The figures below are from the layout of run compact-final
+(run record "Compact derivative closure") and, for A0, from signoff-9's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivative
+     - A0
+   * - Die
+     - 196.398 x 291.600 um, 57,270 um2
+     - 215.514 x 321.84 um, 69,361 um2
+   * - Core
+     - 192.078 x 287.28 um, 2.16 um inside the die
+     - 211.194 x 317.52 um, 2.16 um inside the die
+   * - ``trv_b0_*`` on the west edge (M4)
+     - 221.0 to 283.4 um
+     - 241.3 to 282.2 um
+   * - ``trv_b1_*``
+     - 150.4 to 218.9 um
+     - 167.1 to 230.3 um
+   * - ``trv_fetch_*``
+     - 140.9 to 149.3 um
+     - 164.5 to 165.9 um
+   * - ``trv_b2_*``
+     - 72.7 to 138.3 um
+     - 86.4 to 154.9 um
+   * - ``trv_b3_*``
+     - 6.0 to 69.9 um
+     - 16.4 to 80.5 um
+   * - ``mem_*`` on the east edge (M4), 1,137 pins
+     - 14.2 to 239.4 um
+     - 95.8 to 237.3 um
+   * - north edge (M5), 254 pins
+     - x = 0.7 to 195.7 um
+     - x = 0.7 to 214.8 um
+   * - M7 supply straps
+     - nine pairs, ``VSS`` at x = 7.560 um and ``VDD`` at x = 8.648 um, then
+       every 21.6 um, from y = 2.151 to 289.449 um
+     - ten pairs, ``VSS`` at x = 7.288 um and ``VDD`` at x = 8.376 um, then
+       every 21.6 um, from y = 2.151 to 319.689 um
+   * - M6 straps
+     - pairs every 10.8 um
+     - pairs every 5.4 um
+   * - ``clk`` registers at SS, latest to earliest
+     - 378.0 to 466.5 ps, mean 419.5 ps
+     - 401.5 to 444.4 ps, mean 425.5 ps
+   * - ``clk`` registers at FF
+     - 234.4 to 299.4 ps, mean 261.9 ps
+     - 243.0 to 275.5 ps, mean 260.8 ps
+   * - ``clk`` macro pins at SS and FF
+     - 303.5 to 324.2 ps and 177.7 to 193.9 ps
+     - 300.0 to 329.2 ps and 174.7 to 188.2 ps
+   * - ``apb_pclk`` registers at SS and FF
+     - 69.4 to 71.6 ps and 42.8 to 44.4 ps
+     - 73.3 to 75.0 ps and 44.5 to 46.3 ps
+   * - Static drop
+     - from the derivative's first sign-off run (``runs/compact_signoff.rst``)
+     - 0.51% a rail
+
+The pins keep their edges and order, and each bank's pins move with its macro
+row, so the derivative's pins sit lower and closer together than A0's: bank 0's
+608 pins lie in 62 um. The clock arrivals in this table come from the project's
+clock check (``make check-clock-tree``) on the ``func`` constraints with their
+driving cell, for both layouts, so they differ from the hand-off figures of the
+section "Clock insertion" by the driving cell. The derivative's tree spreads 88.5
+ps at SS, against 42.9 ps in A0, and its port registers stay within 30 ps of
+their mean arrival. Treat its clock pin as for A0, with the derivative's own
+timing model.

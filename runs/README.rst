@@ -235,3 +235,53 @@ revisions (release.rst).
      - 0
      - 14,199 (A0), 14,207 (B0)
      - release.rst
+   * - release-hashes
+     - 77b04ff (commit 5d1e9d5 and 20a241e)
+     - A0 and B0 rebuilt at 5d1e9d5 and with the derivative's flow scripts: DEF, GDS, netlist and SPEF equal release 1.0's
+     - +64.3 (A0)
+     - \-
+     - +2.5 (A0), +0.9 (B0)
+     - \-
+     - \-
+     - 14,199 (A0)
+     - release_hashes.rst
+   * - compact-1
+     - 77b04ff (scripts baa0dcb)
+     - derivative, first global route with A0's repair settings; failed after repair
+     - +3.5 (repair)
+     - \-
+     - +10.0 (repair)
+     - 985 tracks, 18% above 100%
+     - \-
+     - 15,625 (repair)
+     - compact_first_route.rst
+   * - compact-2 to 5, e4 to e9
+     - 77b04ff
+     - derivative, repair stage and global route, one cause a run
+     - -131.0 to +9.8 (repair)
+     - \-
+     - \-
+     - failed or 120 tracks
+     - \-
+     - 13,788 to 15,147 (repair)
+     - compact_closure.rst
+   * - c8 to c16
+     - 77b04ff
+     - derivative, global and detailed route trials
+     - -133.8 to +29.3 (repair)
+     - \-
+     - \-
+     - 13.0 to 16.1% above 100%
+     - 34,602 to 0
+     - 13,895 to 14,863 (repair)
+     - compact_closure.rst
+   * - compact-final
+     - 77b04ff (scripts 20a241e)
+     - derivative through its closing ECO, routed and extracted (flow)
+     - -1.6 (flow)
+     - -0.0016 ns, one endpoint
+     - +1.4 (flow)
+     - 0
+     - 0 (router)
+     - 15,647
+     - compact_closure.rst

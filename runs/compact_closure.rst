@@ -69,3 +69,228 @@ it sizes or adds within the transition limit: at 110 ps it inserted 18,711
 buffers and resized 80,007 cells, at 150 ps 12,209 and 47,695. c8 repairs setup
 under 150 ps and the 110 ps limit after it, and ends the repair stage at A0's
 area.
+
+Routing
+-------
+
+c8 routed globally only with less reserve on M3 to M7 (``ROUTE_LAYER_ADJUSTMENTS``
+0.3, 0.1, 0.05 against A0's 0.3, 0.2, 0.1). With that, c11 passed global routing
+with 16.1% of the die above 100%, but its detailed routing started at 280,979
+violations (A0: 15,775) and was stopped after eleven rounds at 34,602 to
+37,959, with no trend down. Its demand map showed the hot areas in the east half
+of the west strip and in the word channel of banks 1 and 2, where the placer had
+packed cells into the channels at its 55% target, while the east region's
+corners and the strip south of bank 3 stayed nearly empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Repair stage
+     - Global route
+     - Detailed route
+   * - c11
+     - c8 with the lower reserve
+     - 13,895 um2, -2.1 ps
+     - 16.1% above 100%, -106 ps after repair
+     - stopped at 34,602 violations
+   * - c12
+     - routability-driven placement
+     - 14,190 um2, -121 ps, 119 port registers outside 30 ps
+     - \-
+     - stopped
+   * - c13
+     - placement density 0.46 (the cells need 0.43)
+     - 14,069 um2, -24.8 ps
+     - -97 ps before repair, -333 ps after
+     - \-
+   * - c14, c16
+     - c13 with a wider strip and channel (40.0 and 28.5 um)
+     - 14,181 and 14,863 um2
+     - -284 and -235 ps after repair
+     - stopped
+   * - c15
+     - c13 with the tracker's own clock gates in the fence
+     - 14,296 um2, -9.7 ps
+     - 13.0% above 100%, -53 ps before repair, -72 ps after
+     - 0 violations after 27 rounds
+
+The worst path after c13's repair on the global routes ran from the tracker's
+local reset to one of its synthesis clock gates, launched at 545 ps and captured
+at 402 ps at SS. The netlist is flat, and the fence did not take the gates that
+clock only the tracker, so they were placed far from it and drew its clock
+branches after them. With those gates in the fence (c15), detailed routing
+converged to 0 violations.
+
+Repair on the global routes ends worse than it starts in every run from c8 on,
+where A0's gains 44 ps. Its slew repair to 110 ps after setup repair, on the
+stretched routes of the crowded channels, lies on paths that setup repair had
+closed. Setup is repaired again after it, which c15 keeps.
+
+Closing ECO
+-----------
+
+c15's final timing (OpenROAD's extraction and timer) gave -65.0 ps of setup at
+SS. The closing ECO (``flow/eco.tcl``) then repairs setup on the extracted wires
+before its hold step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Setup in the ECO's timer
+     - Changed cells
+     - Setup at SS after extraction
+     - Hold at FF
+   * - none (c15's final timing)
+     - \-
+     - \-
+     - -65.0 ps
+     - +3.8 ps
+   * - slew and hold only
+     - -52.5 ps
+     - 386
+     - -69.5 ps
+     - +2.6 ps
+   * - setup to a 5 ps margin
+     - +4.9 ps
+     - 561
+     - -39.8 ps
+     - +2.9 ps
+   * - setup to a 45 ps margin
+     - +25.2 ps
+     - 7,219
+     - -1.6 ps
+     - +1.4 ps
+   * - the same with high effort
+     - +25.2 ps
+     - \-
+     - -1.6 ps
+     - \-
+   * - a second round on the first's layout, 45 ps
+     - +7.6 ps
+     - \-
+     - -25.7 ps
+     - +2.7 ps
+   * - a second round, 10 ps
+     - -26.5 ps
+     - \-
+     - not extracted
+     - \-
+
+Rerouting the changed nets gives back about 27 ps in the first round and more in
+a second, so the flow keeps one round at 45 ps. Its one failing endpoint is
+``g_bank[0].u_bank.u_stack.u_macro/wd_in[238]`` at -1.6 ps, and the next worst is
++0.6 ps.
+
+The derivative's layout
+-----------------------
+
+``make compact`` from an empty ``build/compact`` (THREADS=8), with the flow scripts as
+committed in 20a241e, rebuilt c15's settings and ECO (run compact-final), and its closing ECO's DEF
+equals the one of the trial run byte for byte. The flow's figures:
+
+.. code-block:: text
+
+   timing: func ss setup slack -1.6 ps, hold slack 15.1 ps
+   timing: func ff setup slack 214.4 ps, hold slack 1.4 ps
+   timing: shift ss setup slack 4415.3 ps, hold slack 33.2 ps
+   timing: shift ff setup slack 4653.7 ps, hold slack 7.5 ps
+
+Size record by class
+~~~~~~~~~~~~~~~~~~~~
+
+``make cell-classes`` on the placed and the final databases, with A0's release
+layout (signoff-9's build) beside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - A0 placed
+     - derivative placed
+     - A0 routed
+     - derivative final
+     - budget
+   * - logic from synthesis
+     - 10,637.6
+     - 10,627.1
+     - 10,603.6
+     - 10,651.4
+     - 10,604
+   * - clock gates
+     - 753.7
+     - 753.7
+     - 921.7
+     - 946.5
+     - 922
+   * - port buffers
+     - 273.2
+     - 324.0
+     - 256.5
+     - 320.6
+     - 321 (with the scan tree)
+   * - scan enable tree
+     - 77.1
+     - 73.2
+     - 64.4
+     - 72.1
+     -
+   * - clock tree buffers
+     - 0
+     - 0
+     - 131.8
+     - 143.7
+     - 132
+   * - setup and slew repair
+     - 1,487.3 (16,972 cells)
+     - 837.6 (9,580 cells)
+     - 1,702.1 (19,249 cells)
+     - 2,585.9 (29,268 cells)
+     - 1,698
+   * - hold cells
+     - 0
+     - 0
+     - 518.7 (7,448 cells)
+     - 927.1 (13,131 cells)
+     - 523
+   * - placed logic
+     - 13,229.0
+     - 12,615.8
+     - 14,198.8
+     - 15,647.4 (104,746 cells)
+     - 14,199
+
+Keeping none of the placer's buffering saves 650 um2 at placement, and ends the
+repair stage at A0's area when setup repair runs under 150 ps (c8). What the
+derivative loses after that is routing: on its crowded global routes, repair adds
+886 um2 of setup and slew cells more than A0's budget, and hold repair 404 um2,
+most of it on the global routes, where every repaired endpoint of the stretched
+nets takes about twice A0's delay cells. The area goal of 14,199 um2 is missed
+by 1,448 um2 (10.2%).
+
+Own checks on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - floorplan on the placed design (outline, keep-outs, pins, macros, scan, layers, tracker)
+     - pass, all 1,293 tracker registers in the gap between banks 1 and 2
+   * - utilization of the final layout
+     - fail: 62.57% against 60 +/- 2%, because the cell area is over its goal
+   * - cells
+     - pass: SLVT 24.3% of 104,764 cells, hold buffers 5.92% of cell area
+   * - clock tree
+     - pass: clock transition 77.6 ps at SS, macros 68.0 to 84.1 ps early at FF
+   * - idle power
+     - pass: 13.1% of full load (1.8 of 13.7 mW of standard cells)
+   * - scan shift, four-state reset
+     - pass
+
+The clock tree's spread is wider than A0's: ``clk`` registers at 378.0 to 466.5
+ps at SS (88.5 ps, A0 42.9 ps), and the clock transition at SS is 77.6 ps
+against the 80 ps limit (A0 66.8 ps).
