@@ -279,7 +279,7 @@ revisions (release.rst).
      - 77b04ff (scripts 20a241e)
      - derivative through its closing ECO, routed and extracted (flow)
      - -1.6 (flow)
-     - -0.0016 ns, one endpoint
+     - -1.6, one endpoint
      - +1.4 (flow)
      - 0
      - 0 (router)

@@ -70,6 +70,30 @@ buffers and resized 80,007 cells, at 150 ps 12,209 and 47,695. c8 repairs setup
 under 150 ps and the 110 ps limit after it, and ends the repair stage at A0's
 area.
 
+The three savings that the specification's area budget names were measured on
+these runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Saving
+     - Measured
+   * - No buffering kept from timing-driven placement
+     - 837.6 um2 of setup and slew repair at placement against A0's 1,487.3
+       um2, 650 um2 less; but slew repair after placement then inserted 11,236
+       buffers where A0 inserted 1,476, and at the repair stage e6 (buffering
+       kept) and compact-4 (none kept) differed by 59 um2
+   * - Cells on short nets
+     - in compact-4, 2,558 of 11,637 placement slew buffers drove under 15 um of
+       wire to at most four loads (A0: 139 of 1,618); in c11, 3,526 buffers (282
+       um2) drove another buffer within 10 um (A0: 1,710, 143 um2). Taking the
+       placement's slew buffers out before the repair stage (e7) saved 36 um2
+   * - Downsizing on positive setup slack
+     - sizing gives slack beyond the target back for area in every derivative
+       run from compact-2 on; e5, without it, ended the repair stage at 15,135
+       um2, 187 um2 over compact-3 with it, but at a 5% slew margin against
+       compact-3's 10%, so the pair is not clean
+
 Routing
 -------
 
