@@ -17,6 +17,8 @@ fail_setup() {
 echo "formal $name: applying $patch_file to rtl/rsu_mem_if.sv"
 rm -rf "$work"
 mkdir -p "$work"
+# Write through the real folder, since patch refuses an output path that runs through a link
+work=$(realpath "$work")
 patch --quiet --fuzz=0 --output="$work/rsu_mem_if_mutant.sv" \
   "$repo/rtl/rsu_mem_if.sv" "$patch_file" || fail_setup "the patch does not apply"
 diff "$repo/rtl/rsu_mem_if.sv" "$work/rsu_mem_if_mutant.sv" | sed "s/^/formal $name: /"
