@@ -318,3 +318,54 @@ Own checks on the final layout
 The clock tree's spread is wider than A0's: ``clk`` registers at 378.0 to 466.5
 ps at SS (88.5 ps, A0 42.9 ps), and the clock transition at SS is 77.6 ps
 against the 80 ps limit (A0 66.8 ps).
+
+What the first sign-off run found, and trials after it
+-------------------------------------------------------
+
+The derivative's first sign-off run (run record "Compact derivative sign-off")
+judged compact-final and failed, among others, on routing and LVS: the closing
+ECO's detailed routing had ended with 14,316 violations. The flow's log showed
+it, but the ECO script prints no count of the router's violations, and the run
+was not read for it before sign-off started. The ECO's router stops after about
+eight rounds when the count stops falling, where the routing stage ran 27
+rounds to 0. Trials on compact-final's routed database (c15's, the same bytes)
+after the run started:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Closing ECO
+     - Nets routed again
+     - Router violations at its end
+     - Setup at SS after extraction
+   * - slew and hold only (c15)
+     - 526
+     - 0
+     - -69.5 ps
+   * - setup to 45 ps (compact-final)
+     - 11,870
+     - 14,316
+     - -1.6 ps
+   * - setup to 5 ps, slew after it, the scan outputs' old buffers removed (v1)
+     - 1,022
+     - over 1,300 when it stopped
+     - -50.3 ps
+   * - slew and hold, the scan outputs' old buffers removed (v2)
+     - 526
+     - 1,162
+     - -65.6 ps
+
+Sign-off's structure check also found each scan output with two drivers. After
+stitching, synthesis's buffers that drove the scan outputs low keep their nets,
+which keep the ports' names, and the netlist that sign-off writes from the DEF
+joins them to the ports. In A0 repair had removed those 24 buffers; in the
+derivative, with no buffering kept from timing-driven placement, they stay.
+Removing them right after stitching changed the placement enough that the run
+(n1) ended global routing at -243 ps; removing them in the closing ECO (v2)
+left its router with 1,162 violations.
+
+None of these trials is in the flow. The flow builds compact-final, which
+signoff-compact-1 judged. The next steps are a closing ECO whose detailed
+routing converges (more rounds, or fewer nets rerouted at once) before its
+setup repair can be kept, and the removal of the scan outputs' old buffers at
+a stage that does not move placement.
