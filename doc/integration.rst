@@ -510,3 +510,11 @@ section "Clock insertion" by the driving cell. The derivative's tree spreads 88.
 ps at SS, against 42.9 ps in A0, and its port registers stay within 30 ps of
 their mean arrival. Treat its clock pin as for A0, with the derivative's own
 timing model.
+
+The derivative's views other than its sign-off report were built with ``make -k
+handoff-compact`` on compact-final's layout. Its timing models give a
+clock-to-output of 151.5 to 892.9 ps at SS, 109.8 to 661.4 ps at TT and 86.3 to
+530.2 ps at FF over its 1,919 outputs, and the check that the three corners are
+kept apart passed. The layout is not signed off: its closing ECO left routing
+faults (run record "Compact derivative sign-off"), so do not take its GDS into
+a chip yet.

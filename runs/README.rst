@@ -285,3 +285,13 @@ revisions (release.rst).
      - 0 (router)
      - 15,647
      - compact_closure.rst
+   * - signoff-compact-1
+     - 77b04ff (commit fa12841)
+     - make signoff SIGNOFF_REVISIONS=compact with --record on compact-final: no verdict (not ended at landing); routing, DRC, LVS, structure, slew and setup failed
+     - -1.6
+     - -1.6, one endpoint
+     - pass
+     - \-
+     - router, DRC and LVS faults
+     - 15,647
+     - compact_signoff.rst

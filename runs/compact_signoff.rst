@@ -1,0 +1,87 @@
+Compact derivative sign-off
+===========================
+
+signoff-compact-1 was the derivative's first run of the sign-off command. It ran
+``make signoff SIGNOFF_REVISIONS=compact SIGNOFF_COMPACT_ARGS=--record THREADS=8
+SIGNOFF_JOBS=4`` in the working checkout at commit fa12841, with ``build/``
+linked to a folder that held run compact-final's layout, from 18:17 UTC on 23
+December 2026. It judged ``build/compact/7_eco.def`` and ``7_eco.gds``, the
+closing ECO's layout of compact-final (run record "Compact derivative closure").
+The project's own checks ran beside it.
+
+Verdict
+-------
+
+The run had not ended when this session landed, 2 h 31 min after it started,
+with the timing audits (``clocks``, ``sdc``, ``constrained``, ``exceptions``),
+``goals`` and ``record`` still running. The results below are the lines that the
+command printed as each check ended. Its verdict is not known, and it cannot be a
+pass, since checks below failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+       crossings, placement, macros, grid, power, ir, corners, parasitics
+     - pass
+   * - structure
+     - fail: 24 nets with drivers that can fight, the scan outputs
+   * - lvs
+     - fail: 918 shorts
+   * - routing
+     - fail: 3 of 42 items pass, rule violations around the tracker fence's
+       west end (x = 30 to 41 um, y = 140 to 156 um) and the word channel of
+       banks 1 and 2 (x = 107 to 118 um)
+   * - drc
+     - fail: 3 of 12 items pass, 1,530 M4 spacing faults and others in the same
+       places
+   * - electrical
+     - fail: 85 pins over 110 ps at SS, worst 170.4 ps
+       (``load_slew155561/A``)
+   * - slack
+     - fail: setup at SS -1.6 ps on one endpoint,
+       ``u_restore.writeback_context[1]`` to
+       ``g_bank[0].u_bank.u_stack.u_macro/wd_in[238]``; hold passes
+   * - clocks, sdc, constrained, exceptions, goals, record
+     - not ended; the cell-area goal fails by the flow's own figure (15,647 um2
+       against 14,199 um2)
+
+Causes
+------
+
+The routing, DRC and LVS faults are the closing ECO's. Its setup repair changed
+7,219 cells and sent 11,870 nets back to the router, whose detailed routing
+stopped after eight rounds with 14,316 violations, where the routing stage had
+ended with none. The faults sit where the ECO rerouted most, at the fence's west
+end and in the word channel. The 85 slew faults are cells that the ECO's setup
+repair added after its slew repair.
+
+The structure fault is the scan outputs' old buffers. Synthesis drives each
+``scan_out`` low through a buffer; scan stitching connects the port to its
+chain's last flop and leaves the buffer on a net that keeps the port's name, and
+the netlist that sign-off writes from the DEF joins that net to the port. In A0,
+repair removed the 24 buffers; the derivative keeps no buffering from
+timing-driven placement, so they stay.
+
+Own checks
+----------
+
+The own checks ran on the same layout (``make own-checks-compact`` beside the
+command): floorplan of the placed design, scan shift and four-state reset
+passed, and the target checks stopped at the first failure, utilization at
+62.57% against 60 +/- 2%. The cell, clock tree and idle power checks were then
+run on their own on the same layout and passed (run record "Compact derivative
+closure").
+
+Record
+------
+
+The command writes ``runs/signoff.csv`` at its end, so the derivative has no
+recorded figures yet. The next run must be a whole one with ``--record``; it
+takes longer than A0's 2 h 7 min, since the timing audits alone had run for more
+than 1 h 10 min past the point at which A0's ended.
+
+Not run: the release bars (``--release``), and a run on a layout whose closing
+ECO routes clean.
