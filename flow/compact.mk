@@ -62,8 +62,12 @@ LAYOUT_SETTINGS += ROUTE_LAYER_ADJUSTMENTS=$(ROUTE_LAYER_ADJUSTMENTS)
 
 # Closing ECO on the routed layout
 # The final timing was read with the derivative's own 10 ps, so the hold threshold is the margin alone.
-# Setup is repaired on the extracted wires to 45 ps in the ECO's own timer, because rerouting the changed
-# nets in crowded channels gave back about 27 ps. A second round from the first round's extraction,
-# with a margin of 45 or 10 ps, ended worse than the first (runs/compact_closure.rst).
+# Setup is repaired on the extracted wires to 45 ps in the ECO's own timer, because routing the changed
+# nets again in crowded channels gave back about 20 to 27 ps. A second round from the first round's
+# extraction, with a margin of 45 or 10 ps, ended worse than the first. The repair changes about 7,200
+# cells, and the router left 14,316 violations where it routed only their nets among the others, so
+# every signal wire is routed anew, and the nets of what the router leaves are taken up and routed
+# again. The scan outputs' old buffers, which drive nothing after stitching, go in the same step
+# (runs/compact_closure.rst).
 ECO_SETTINGS := START_HOLD_UNCERTAINTY=10 ECO_HOLD_UNCERTAINTY=10 ECO_SLEW_MARGIN=5 SLEW_BUFFERS_ONLY=1 \
-  ECO_SETUP_MARGIN=45
+  ECO_SETUP_MARGIN=45 ECO_REMOVE_DEAD=1 ECO_REROUTE_ALL=1

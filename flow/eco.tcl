@@ -159,6 +159,51 @@ foreach item $refused { puts "$label: refused $item" }
 source flow/ports.tcl
 keep_port_buffers $label
 
+# Remove logic that drives nothing
+# Where the settings ask for it, buffers, inverters and tie cells whose outputs reach no pin or port
+# are removed with their nets, until none is left. Scan stitching leaves such a buffer on each scan
+# output's old net, which keeps the port's name, so that a netlist written by name joins its output to
+# the port's new driver.
+proc dead_cells {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    if {![string match {BUF*} [$master getName]] && ![string match {INV*} [$master getName]] &&
+        ![string match {TIE*} [$master getName]]} continue
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { set loaded 1 }
+    }
+    if {$outputs && !$loaded} { lappend found $inst }
+  }
+  return $found
+}
+set removed_dead {}
+if {[info exists ::env(ECO_REMOVE_DEAD)]} {
+  while {[llength [set dead [dead_cells $block]]]} {
+    foreach inst $dead {
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+      }
+      lappend removed_dead "[$inst getName] ([[$inst getMaster] getName], [join [lmap net $nets { $net getName }] {, }])"
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+      }
+    }
+  }
+  puts "$label: [llength $removed_dead] cells that drove nothing removed"
+  foreach item $removed_dead { puts "$label: removed $item" }
+}
+
 # Put back the routed layout's cells that the repairs moved
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -227,6 +272,14 @@ foreach net [$block getNets] {
   set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
   if {![dict exists $routed_pins $name] || [dict get $routed_pins $name] ne $pins} { dict set touched $name $net }
 }
+# Where the settings ask for it, every signal wire is taken up and the router starts afresh from the
+# global routes: with several thousand changed nets among the routed ones, the router had stopped with
+# 14,316 violations in the derivative's crowded channels, where it ends clean from an empty layout.
+if {[info exists ::env(ECO_REROUTE_ALL)]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -235,12 +288,59 @@ puts "$label: [dict size $touched] nets to route again"
 
 # Route the changes
 global_route -end_incremental
+# A route that stops with violations left is taken up again from its wires, up to five more times,
+# with the wires of the nets named in its violations taken up first, so that the router draws them
+# anew rather than mending them in place.
+proc route_violations {block} {
+  set markers [$block findMarkerCategory DRC]
+  expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}
+}
+proc violating_nets {block report} {
+  set names [dict create]
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach item [regexp -all -inline {net:\S+} $line] {
+      dict set names [string range $item 4 end] 1
+    }
+  }
+  close $channel
+  set nets {}
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
+  }
+  return $nets
+}
+# Where every wire is routed anew, the rows are filled ahead of the router, as in the routing stage,
+# so that it routes clear of the decap cells' metal
+set filled 0
+if {[info exists ::env(ECO_REROUTE_ALL)]} {
+  filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}
+  global_connect
+  set filled 1
+}
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set route_violations [route_violations $block]
+puts "$label: $route_violations router violations"
+for {set call 2} {$call <= 6 && $route_violations > 0} {incr call} {
+  set nets [violating_nets $block $reports/route_drc.rpt]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "$label: wires of [llength $nets] nets in violations taken up"
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  set route_violations [route_violations $block]
+  puts "$label: $route_violations router violations after call $call"
+}
 
 # Fill the rows again
 # The placer fills beside each threshold flavour with fill of that flavour, so both are listed.
-filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}
-global_connect
+if {!$filled} {
+  filler_placement {FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL DECAP*_ASAP7_75t_L DECAP*_ASAP7_75t_SL}
+  global_connect
+}
 check_placement
 
 # Count the changed cells against the budget
@@ -266,4 +366,7 @@ write_verilog -include_pwr_gnd ${stem}_pg.v
 
 if {$total > $budget} {
   error "$label: $total changed cells exceed the budget of $budget"
+}
+if {$route_violations > 0} {
+  error "$label: the router left $route_violations violations"
 }
