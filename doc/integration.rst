@@ -441,7 +441,7 @@ transition. Its ports, their edges and their order from north to south and west
 to east, its clocks, modes, port budgets and scan chains are A0's, so the ray
 core's logic around it is the same. It is not signed off yet (the README's
 section "Compact derivative"), and its views are built by ``make
-handoff-compact``. The figures below are from the layout of run compact-final
+handoff-compact``. The figures below are from the layout of run compact-final-2
 (run record "Compact derivative closure") and, for A0, from signoff-9's build.
 
 .. list-table::
@@ -486,16 +486,16 @@ handoff-compact``. The figures below are from the layout of run compact-final
      - pairs every 10.8 um
      - pairs every 5.4 um
    * - ``clk`` registers at SS, latest to earliest
-     - 378.0 to 466.5 ps, mean 419.5 ps
+     - 381.2 to 465.2 ps, mean 419.8 ps
      - 401.5 to 444.4 ps, mean 425.5 ps
    * - ``clk`` registers at FF
-     - 234.4 to 299.4 ps, mean 261.9 ps
+     - 236.8 to 298.9 ps, mean 262.3 ps
      - 243.0 to 275.5 ps, mean 260.8 ps
    * - ``clk`` macro pins at SS and FF
-     - 303.5 to 324.2 ps and 177.7 to 193.9 ps
+     - 304.8 to 326.6 ps and 178.7 to 194.9 ps
      - 300.0 to 329.2 ps and 174.7 to 188.2 ps
    * - ``apb_pclk`` registers at SS and FF
-     - 69.4 to 71.6 ps and 42.8 to 44.4 ps
+     - 69.1 to 71.5 ps and 42.7 to 44.3 ps
      - 73.3 to 75.0 ps and 44.5 to 46.3 ps
    * - Static drop
      - from the derivative's first sign-off run (``runs/compact_signoff.rst``)
@@ -506,15 +506,14 @@ row, so the derivative's pins sit lower and closer together than A0's: bank 0's
 608 pins lie in 62 um. The clock arrivals in this table come from the project's
 clock check (``make check-clock-tree``) on the ``func`` constraints with their
 driving cell, for both layouts, so they differ from the hand-off figures of the
-section "Clock insertion" by the driving cell. The derivative's tree spreads 88.5
+section "Clock insertion" by the driving cell. The derivative's tree spreads 84.0
 ps at SS, against 42.9 ps in A0, and its port registers stay within 30 ps of
 their mean arrival. Treat its clock pin as for A0, with the derivative's own
 timing model.
 
-The derivative's views other than its sign-off report were built with ``make -k
-handoff-compact`` on compact-final's layout. Its timing models give a
-clock-to-output of 151.5 to 892.9 ps at SS, 109.8 to 661.4 ps at TT and 86.3 to
-530.2 ps at FF over its 1,919 outputs, and the check that the three corners are
-kept apart passed. The layout is not signed off: its closing ECO left routing
-faults (run record "Compact derivative sign-off"), so do not take its GDS into
-a chip yet.
+The derivative's views were built with ``make handoff-compact`` on
+compact-final-2's layout. Its timing models give a clock-to-output of 151.6 to
+904.7 ps at SS, 109.9 to 680.8 ps at TT and 86.3 to 560.2 ps at FF over its
+1,919 outputs, and the check that the three corners are kept apart passed. The
+layout is not signed off: 132 pins miss the 110 ps data transition limit (run
+record "Compact derivative sign-off"), so do not take its GDS into a chip yet.

@@ -295,3 +295,23 @@ revisions (release.rst).
      - router, DRC and LVS faults
      - 15,647
      - compact_signoff.rst
+   * - e1 to e12, r1
+     - 77b04ff
+     - derivative, closing ECO trials on compact-final's routed database (e9 and e10 on compact-final-2's; r1: the flow with a 20% slew margin on the global routes)
+     - -150.7 to +4.5 (flow) for those routed to the end
+     - \-
+     - +2.8 to +4.7 (flow)
+     - \-
+     - 196 to 0 (router)
+     - \-
+     - compact_closure.rst
+   * - compact-final-2
+     - 77b04ff (scripts aaae0c3)
+     - derivative through its closing ECO, routed anew and extracted (flow)
+     - +4.8 (flow)
+     - 0 (flow)
+     - +4.7 (flow)
+     - 0
+     - 0 (router)
+     - 15,647
+     - compact_closure.rst

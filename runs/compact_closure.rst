@@ -364,8 +364,164 @@ Removing them right after stitching changed the placement enough that the run
 (n1) ended global routing at -243 ps; removing them in the closing ECO (v2)
 left its router with 1,162 violations.
 
-None of these trials is in the flow. The flow builds compact-final, which
-signoff-compact-1 judged. The next steps are a closing ECO whose detailed
-routing converges (more rounds, or fewer nets rerouted at once) before its
-setup repair can be kept, and the removal of the scan outputs' old buffers at
-a stage that does not move placement.
+None of these trials went into the flow; compact-final, which signoff-compact-1
+judged, was built without them.
+
+A closing ECO that routes anew
+------------------------------
+
+The next session rebuilt the derivative with ``make VARIANT=compact
+final-timing`` (THREADS=8) in an empty ``build/compact`` on a new machine. The
+repair stage (14,296 um2, -9.7 ps), the global routes (-53.2 ps before repair,
+-72.1 ps after it) and the final timing (-65.0 ps) came out as in c15 and
+compact-final. Each ECO trial below started from that ``6_final.odb`` and its
+extraction, with the trial's settings in the environment of ``flow/eco.tcl``, 3
+to 5 threads each; the trials whose lines end in the ECO's timer were stopped
+there. "Setup" is the worst slack of the flow's final timing (OpenROAD's
+extraction and timer) at SS in the functional mode unless the line says "ECO
+timer"; "slew pins" counts the pins over 110 ps in its SS limits report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from compact-final's ECO
+     - Router violations
+     - Setup at SS
+     - Slew pins
+   * - e1
+     - slew repaired again after setup repair
+     - not routed
+     - -73.6 ps (ECO timer; +25.2 before that slew repair)
+     - \-
+   * - e2
+     - every signal wire routed anew; the scan outputs' old buffers removed
+     - 196 at the end of the one call; 58 after one more call in a
+       session of its own
+     - +4.5 ps, hold at FF +4.7 ps
+     - 130
+   * - e3
+     - e2 with slew repaired after setup repair and setup repaired once more
+     - stopped while routing
+     - -27.4 ps (ECO timer)
+     - \-
+   * - e4
+     - e2 with setup repair that moves no cells
+     - stopped while routing
+     - +25.2 ps (ECO timer, the same as e2's)
+     - \-
+   * - e5
+     - e3 with setup repair that makes no cell smaller
+     - stopped while routing
+     - -9.0 ps (ECO timer; -58.5 after the second slew repair)
+     - \-
+   * - e6
+     - e2 with setup repair that makes no cell smaller
+     - 58, 40 and 0 over three calls
+     - -25.6 ps, hold at FF +4.6 ps
+     - 154
+   * - e7
+     - the router's own repair of routed timing to 30 ps, with its own
+       extraction, in place of the ECO's repairs
+     - 0
+     - -64.7 ps (13 rounds, each changing a few cells)
+     - \-
+   * - e8
+     - e6 up to its setup repair, under a 100 ps limit; then slew repair to
+       110 ps with no margin, and setup repair again
+     - not routed
+     - -27.2 ps under the 100 ps limit (ECO timer); +6.6, -64.2 and -7.7 ps
+       for the second series
+     - 96 at 110 ps after e6's setup repair, 212 after the one under
+       100 ps, 77 and 76 after the second series (ECO timer)
+   * - e9
+     - a second round on compact-final-2 (below): slew and hold only, only
+       the changed nets routed again
+     - 2,024; 7,936 after the nets in violation were taken up; stopped
+     - -20.8 ps (ECO timer, before repair)
+     - \-
+   * - e10
+     - a second round on compact-final-2: slew and hold only, every signal
+       wire routed anew
+     - 47, then 0 after one more call
+     - -150.7 ps, hold at FF +2.8 ps
+     - 178
+   * - e11
+     - e2 with a wire length limit of 60 um repaired after setup repair
+       (under a relaxed 150 ps limit, so that only length counts)
+     - stopped while routing
+     - -181.6 ps (ECO timer): the limit cut 5,295 nets, routed ones too
+     - \-
+   * - e12
+     - e2 with setup repair asked to give long late nets wider spacing
+     - stopped while routing
+     - +25.2 ps (ECO timer), with the same cells and 109,778 nets as e2: the
+       setting acts only on global routes
+     - \-
+   * - r1
+     - the whole flow from synthesis with a 20% slew margin on the global
+       routes (``ROUTE_SLEW_MARGIN=20``)
+     - 0 (routing stage)
+     - -99.6 ps on the global routes after repair, -84.7 ps at the final
+       timing before any ECO
+     - 145 before the ECO (compact-final: 117)
+
+Routing every signal wire anew (e2) gives the router the same task as the
+routing stage, and its violations fall to a few hundred in one call. The router
+stops a call when its count no longer falls, so the ECO now calls it again, with
+the wires of the nets named in the violations taken up first, up to five more
+times, and fails if any violation is left. It keeps e2's setup repair, whose
+cells made smaller take load off the late paths: without them (e6) setup ended
+30 ps worse and more pins missed the slew limit.
+
+The slew misses come from detailed routing. The final timing before any ECO
+already had 117 pins over 110 ps, most of them at the inputs of the slew and
+setup repair's own buffers, where routed nets run longer than the global routes
+that repair saw, and a larger slew margin on the global routes (r1) left more,
+not fewer. The ECO's slew repair ahead of its setup repair clears the ones that
+the extraction shows, but its setup repair and the new routes bring them back. A
+slew repair behind the setup repair puts buffers on the paths that setup repair
+has just closed and costs 65 to 99 ps (e1, e3, e5, e8), and setup repair after
+it wins back only part.
+
+compact-final-2
+~~~~~~~~~~~~~~~
+
+``make VARIANT=compact eco THREADS=10`` with the flow of commit aaae0c3 on the
+same final layout (run compact-final-2):
+
+.. code-block:: text
+
+   eco: 1018 cells added, 6201 resized, 0 moved, 24 removed (the scan outputs' old buffers)
+   eco: 196 router violations; 50 after call 2; 6 after call 3; 0 after call 4
+   timing: func ss setup slack 4.8 ps, hold slack 9.7 ps
+   timing: func ff setup slack 211.9 ps, hold slack 4.7 ps
+   timing: shift ss setup slack 4407.3 ps, hold slack 33.2 ps
+   timing: shift ff setup slack 4643.3 ps, hold slack 7.5 ps
+
+Its SS limits report has 132 pins over 110 ps, worst 287.2 ps at
+``hold136290/A``: 57 at the inputs of slew repair buffers, 34 at those of setup
+repair buffers, and the rest at logic and register pins. The worst net
+(``net102660``) runs 91 um east to west along the tracker's row gap from a
+BUFx12f that setup repair added, to three loads. The layout has 104,740
+standard cells with 15,646.5 um2 of cell area.
+
+A second round for the slew misses (e9) started from compact-final-2's database
+and extraction with slew and hold repair only and routed only the changed nets
+again: the ECO's timer read this layout at -20.8 ps where the final timing reads
++4.8 ps, and the router left 2,024 violations on 483 rerouted nets, and 7,936
+after the nets in violation were taken up; it was stopped there. So the ECO's
+timer and the final timing disagree by -25.6 ps here and by +12.5 ps on
+compact-final's final layout (-52.5 against -65.0 ps), and the 45 ps margin of
+the ECO's setup repair covers that disagreement as much as the new routes.
+Routing every wire anew once more after a slew repair (e10) moved setup to
+-150.7 ps and left 178 pins over the limit, so one round stays.
+
+What is left for the slew limit: the worst misses hardly depend on the corner
+(287 ps at SS, 279 ps at FF for ``hold136290/A``), so they are wire, not
+driver: long nets that the ECO's setup repair created on estimated wires, and
+that detailed routing then laid on the crowded lower layers. A repair that sees
+routed wires for the nets it creates, or that keeps such nets short, is the
+next attempt; none of those tried here (e1, e3, e5, e8 to e12, r1) kept setup
+and cleared the limit. ``make check-release-hashes``
+then rebuilt B0 with this ECO script and matched all 8 of release 1.0's hashes.

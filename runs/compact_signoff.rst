@@ -83,5 +83,50 @@ recorded figures yet. The next run must be a whole one with ``--record``; it
 takes longer than A0's 2 h 7 min, since the timing audits alone had run for more
 than 1 h 10 min past the point at which A0's ended.
 
-Not run: the release bars (``--release``), and a run on a layout whose closing
-ECO routes clean.
+Not run: the release bars (``--release``).
+
+signoff-compact-2
+-----------------
+
+The second run judged compact-final-2, whose closing ECO routes every signal
+wire anew and removes the scan outputs' old buffers (run record "Compact
+derivative closure"). It ran ``make signoff SIGNOFF_REVISIONS=compact
+SIGNOFF_COMPACT_ARGS=--record THREADS=8 SIGNOFF_JOBS=4`` in the working checkout
+at commit a7fbb61, with ``build/`` linked to a folder under ``/var/cache`` that
+held the layout, from 23:36 UTC on 23 December 2026. A first start at commit
+aaae0c3 was stopped after two minutes: its structure check failed only because
+the pending row for the scan outputs' drivers no longer had anything under it,
+so a7fbb61 took the rows for the faults that the new ECO had cleared off the
+list. ``make check-release-hashes`` (B0's ECO again, 8 of 8 matched) and, later,
+the continuous integration in a clean clone ran beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, placement, structure, design, grid, equiv, crossings, lvs,
+       coverage, bench, macros, rtl, parasitics, slack, corners, power, ir,
+       routing, gatesim, drc, mutants
+     - pass (structure 7 of 7, lvs 7 of 7, routing 5 of 5, drc 3 of 3, slack
+       39 of 39)
+   * - electrical
+     - open, 7 of 13 items pass: ``slew/func`` and ``slew/shift`` at SS (132
+       pins over 110 ps, worst ``hold136290/A`` 287.2 ps), TT (63 pins) and FF
+       (48 pins), under the pending row
+   * - antenna, rebuilt, frozen
+     - not applicable (no antenna rules in the kit, no rebuilt view, nothing
+       frozen)
+   * - hold, clocks, sdc, constrained, exceptions, goals, record
+     - still running at 01:55 UTC, 2 h 19 min into the run (the timing
+       audits at SS in both modes)
+
+The slew misses at FF are nearly as large as at SS (279.1 against 287.2 ps at
+the worst pin), so they come from the wires, not from the drivers.
+
+Own checks on the same layout, beside the command: floorplan of the placed
+design, scan shift and four-state reset passed; the target checks stopped at
+utilization, 62.57% against 60 +/- 2%. The cell, clock tree and idle power
+checks, run on their own on the same layout afterwards, passed: SLVT 24.3% of
+104,740 cells, hold buffers 5.93% of cell area, clock transition 71.6 ps at SS,
+macro clock pins 67.4 to 83.6 ps early at FF, idle power 13.0% of full load.

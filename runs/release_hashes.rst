@@ -83,7 +83,9 @@ final-timing b0 THREADS=8`` you compare a build with them by
 The check prints one line a file and a summary. It fails when a file differs,
 when a file is missing or its GDS records or SPEF header can't be read, and when
 the record has a line that it can't read, lacks a row or repeats one. It passed
-8 of 8 on the rebuild and on signoff-9's build. On its bad input, the stand-in
+8 of 8 on the rebuild and on signoff-9's build, and again after each change to
+the flow scripts that A0 and B0 share with the compact derivative, last with the
+closing ECO script of commit aaae0c3. On its bad input, the stand-in
 flow folder ``tests/cases/release_flow`` with
 ``tests/cases/release_hashes_altered.csv``, it fails with ``7_b0.v differs``.
 
