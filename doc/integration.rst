@@ -498,7 +498,7 @@ handoff-compact``. The figures below are from the layout of run compact-final-2
      - 69.1 to 71.5 ps and 42.7 to 44.3 ps
      - 73.3 to 75.0 ps and 44.5 to 46.3 ps
    * - Static drop
-     - from the derivative's first sign-off run (``runs/compact_signoff.rst``)
+     - 0.76% (5.35 mV), signoff-compact-2
      - 0.51% a rail
 
 The pins keep their edges and order, and each bank's pins move with its macro
@@ -511,8 +511,8 @@ ps at SS, against 42.9 ps in A0, and its port registers stay within 30 ps of
 their mean arrival. Treat its clock pin as for A0, with the derivative's own
 timing model.
 
-The derivative's views were built with ``make handoff-compact`` on
-compact-final-2's layout. Its timing models give a clock-to-output of 151.6 to
+The derivative's views, with signoff-compact-2's report, were built with ``make
+handoff-compact`` on compact-final-2's layout. Its timing models give a clock-to-output of 151.6 to
 904.7 ps at SS, 109.9 to 680.8 ps at TT and 86.3 to 560.2 ps at FF over its
 1,919 outputs, and the check that the three corners are kept apart passed. The
 layout is not signed off: 132 pins miss the 110 ps data transition limit (run

@@ -315,3 +315,13 @@ revisions (release.rst).
      - 0 (router)
      - 15,647
      - compact_closure.rst
+   * - signoff-compact-2
+     - 77b04ff (commit a7fbb61)
+     - make signoff SIGNOFF_REVISIONS=compact with --record on compact-final-2: SIGNOFF FAIL, 26 passed; goals failed (power 82.262 mW, cell area); electrical open (132 slew pins)
+     - +4.8
+     - 0
+     - +4.7
+     - \-
+     - 0 (routing, DRC and LVS pass)
+     - 15,646
+     - compact_signoff.rst

@@ -117,9 +117,34 @@ the continuous integration in a clean clone ran beside it.
    * - antenna, rebuilt, frozen
      - not applicable (no antenna rules in the kit, no rebuilt view, nothing
        frozen)
-   * - hold, clocks, sdc, constrained, exceptions, goals, record
-     - still running at 01:55 UTC, 2 h 19 min into the run (the timing
-       audits at SS in both modes)
+   * - clocks, sdc, constrained, exceptions
+     - pass (16, 23, 19 and 3 items), after 2 h 34 min in the timing audits
+       at SS
+   * - goals
+     - fail, 4 of 6 items pass: ``power_mw`` 82.262 mW against at most
+       81.48 mW, and ``cell_area_um2`` 15,646 um2 against at most 14,199 um2
+       (open under its pending row)
+   * - record
+     - 21 figures written to ``runs/signoff.csv`` under ``chebec_rsu_compact``
+   * - levels, faults
+     - not applicable
+
+The run ended at 02:10 UTC (2 h 34 min) with
+
+.. code-block:: text
+
+   SIGNOFF FAIL chebec_rsu_compact (not signed off): 26 passed; failed: goals; open: electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its main figures: setup slack 4.801 ps, hold slack 4.719 ps, 89,763 timed
+endpoints, cell area 15,646.5 um2, die 57,269.7 um2, wire 1.558 m (A0:
+1.421 m), workload power 82.262 mW (A0: 81.489 mW), static IR drop 0.76% (5.35
+mV, not recorded in the csv), the bench's figures equal to A0's.
+
+The workload power goal is a new miss: signoff-compact-1 never reached the
+goals. The derivative switches the same logic as A0 with 10% more cell area and
+9.7% more wire, and the goal allows no more than A0's power. It is listed as
+pending with that figure; no attempt at it has been made.
 
 The slew misses at FF are nearly as large as at SS (279.1 against 287.2 ps at
 the worst pin), so they come from the wires, not from the drivers.

@@ -42,3 +42,24 @@ chebec_rsu_b0,setup_slack_ns,0.064324
 chebec_rsu_b0,synth_cells,58703
 chebec_rsu_b0,timed_endpoints,89763
 chebec_rsu_b0,wire_length_um,1.42268e+06
+chebec_rsu_compact,bench_full_save_cycles,773
+chebec_rsu_compact,bench_idle_end_ns,7243
+chebec_rsu_compact,bench_idle_start_ns,4414
+chebec_rsu_compact,bench_load_end_ns,3682
+chebec_rsu_compact,bench_load_start_ns,1666
+chebec_rsu_compact,bench_restore_cycles_per_ray,5.25
+chebec_rsu_compact,bench_restore_outstanding,3
+chebec_rsu_compact,bench_save_first_line_cycles,5
+chebec_rsu_compact,cell_area_um2,15646.5
+chebec_rsu_compact,core_area_um2,55180.2
+chebec_rsu_compact,die_area_um2,57269.7
+chebec_rsu_compact,excepted_endpoints,420
+chebec_rsu_compact,exceptions,14
+chebec_rsu_compact,hold_slack_ns,0.004719
+chebec_rsu_compact,max_delays_ns,15.943
+chebec_rsu_compact,period_ns,0.943
+chebec_rsu_compact,power_mw,82.2616
+chebec_rsu_compact,setup_slack_ns,0.004801
+chebec_rsu_compact,synth_cells,58703
+chebec_rsu_compact,timed_endpoints,89763
+chebec_rsu_compact,wire_length_um,1.55826e+06
