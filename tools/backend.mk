@@ -27,6 +27,10 @@ ECO_DEF := $(FLOW_DIR)/7_eco.def
 ECO_SPEF := $(FLOW_DIR)/7_eco.spef
 ECO_GDS := $(FLOW_DIR)/7_eco.gds
 ECO_TIMING := $(FLOW_DIR)/eco_timing/timing.txt
+POWER_DEF := $(FLOW_DIR)/8_power.def
+POWER_SPEF := $(FLOW_DIR)/8_power.spef
+POWER_GDS := $(FLOW_DIR)/8_power.gds
+POWER_TIMING := $(FLOW_DIR)/power_timing/timing.txt
 
 # The tree builder trades skew for slack unless bounded. 40 ps keeps port registers inside the
 # specification's 30 ps of the mean, and 60 ps of aim holds the clock transition under 80 ps at SS.
@@ -71,7 +75,7 @@ define time_layout
 	cat $(6)
 endef
 
-.PHONY: cts repair grt route final gds final-image final-timing b0 b0-exposure eco
+.PHONY: cts repair grt route final gds final-image final-timing b0 b0-exposure eco power
 
 cts: $(CTS_DEF)
 repair: $(REPAIR_DEF)
@@ -82,6 +86,7 @@ gds: $(FINAL_GDS)
 final-timing: $(FINAL_TIMING)
 b0: $(B0_GDS) $(B0_TIMING)
 eco: $(ECO_GDS) $(ECO_TIMING)
+power: $(POWER_GDS) $(POWER_TIMING)
 final-image: $(FINAL_IMAGE)
 
 # Content checksums of each stage's inputs
@@ -229,3 +234,41 @@ $(ECO_TIMING): $(FLOW_DIR)/eco_timing.sum
 
 $(ECO_GDS): $(FLOW_DIR)/eco_gds.sum
 	$(call merge_gds,$(ECO_DEF),7_eco_gds)
+
+# Power recovery of a derivative on its routed ECO layout: threshold flavours traded where slack allows
+# OpenROAD runs this step, because the router's timer read the pins' transitions at the drivers as
+# zero and timed the output ports against another reference register than the final timing (-3.6 ps
+# against +4.8 ps on the same layout), so that its trades broke the transition limit at six pins that
+# the final timing reads. OpenROAD writes DEF and netlists, and laypnr makes the database from the DEF.
+$(FLOW_DIR)/power.sum: $(ECO_TIMING) FORCE
+	$(call content_sum,$(ECO_DEF) $(ECO_SPEF) $(FUNC_SDC) flow/power_recover.tcl flow/db_from_def.tcl,$(POWER_SETTINGS) MAX_TRANSITION=$(MAX_TRANSITION))
+
+$(FLOW_DIR)/power_spef.sum: $(POWER_DEF) FORCE
+	$(call content_sum,$(POWER_DEF) flow/extract.tcl,)
+
+$(FLOW_DIR)/power_timing.sum: $(POWER_SPEF) FORCE
+	$(call content_sum,$(POWER_DEF) $(POWER_SPEF) $(FUNC_SDC) $(SHIFT_SDC) flow/timing.tcl,)
+
+$(FLOW_DIR)/power_gds.sum: $(POWER_DEF) FORCE
+	$(call content_sum,$(POWER_DEF) scripts/merge_gds.py,)
+
+$(POWER_DEF): $(FLOW_DIR)/power.sum
+	@echo "8_power: OpenROAD, log in $(FLOW_DIR)/8_power.log"
+	@LEF_FILES="$(LEF_FILES)" FUNC_SDC=$(FUNC_SDC) MAX_TRANSITION=$(MAX_TRANSITION) POWER_IN_DEF=$(ECO_DEF) \
+	  POWER_IN_SPEF=$(ECO_SPEF) POWER_STEM=$(FLOW_DIR)/8_power $(POWER_SETTINGS) \
+	  openroad -threads $(THREADS) -exit -no_splash flow/power_recover.tcl > $(FLOW_DIR)/8_power.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/8_power.log; exit 1; }
+	@grep "^power: " $(FLOW_DIR)/8_power.log
+	@LEF_FILES="$(LEF_FILES)" DB_DEF=$(POWER_DEF) DB_OUT=$(FLOW_DIR)/8_power.odb \
+	  laypnr -threads $(THREADS) -exit -no_splash -log $(FLOW_DIR)/8_power_db.log flow/db_from_def.tcl > /dev/null \
+	  || { tail -20 $(FLOW_DIR)/8_power_db.log; exit 1; }
+	@grep "^db: " $(FLOW_DIR)/8_power_db.log
+
+$(POWER_SPEF): $(FLOW_DIR)/power_spef.sum
+	$(call run_extract,$(POWER_DEF),$@,8_power_spef)
+
+$(POWER_TIMING): $(FLOW_DIR)/power_timing.sum
+	$(call time_layout,$(POWER_DEF),$(POWER_SPEF),$(FUNC_SDC),$(SHIFT_SDC),$(FLOW_DIR)/power_timing,$@)
+
+$(POWER_GDS): $(FLOW_DIR)/power_gds.sum
+	$(call merge_gds,$(POWER_DEF),8_power_gds)

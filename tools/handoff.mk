@@ -7,7 +7,7 @@ SIGNOFF_REPORTS ?= build/signoff
 # Inputs of each revision
 HANDOFF_LAYOUT_a0 = $(FLOW_DIR)/6_final
 HANDOFF_LAYOUT_b0 = $(FLOW_DIR)/7_b0
-HANDOFF_LAYOUT_compact = $(COMPACT_DIR)/7_eco
+HANDOFF_LAYOUT_compact = $(COMPACT_DIR)/8_power
 HANDOFF_SDC_a0 ?= constraints
 HANDOFF_SDC_b0 ?= constraints/b0
 HANDOFF_SDC_compact ?= constraints/compact
