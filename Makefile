@@ -68,10 +68,10 @@ include model/model.mk
 include scripts/checks.mk
 include tests/formal/formal.mk
 
-# Compact derivative through its closing ECO and final timing, in its own flow folder
+# Compact derivative through its closing ECO, its power recovery and their final timing, in its own flow folder
 .PHONY: compact
 compact:
-	$(MAKE) --no-print-directory VARIANT=compact eco
+	$(MAKE) --no-print-directory VARIANT=compact eco power
 
 # Pictures of the placed layout
 IMAGE_DIR ?= doc/images
@@ -111,8 +111,8 @@ SIGNOFF_LAYOUT_compact = compact
 signoff_command = signoff run $(SIGNOFF_CONFIG_$(1)) -j $(SIGNOFF_JOBS) $(SIGNOFF_RUN_ARGS_$(1)) > build/logs/signoff_$(1).log 2>&1
 B0_CHECKS = FINAL_DEF=$(FLOW_DIR)/7_b0.def FINAL_SPEF=$(FLOW_DIR)/7_b0.spef FINAL_NETLIST=$(FLOW_DIR)/7_b0.v \
   FUNC_SDC=constraints/b0/func.sdc CHECK_DIR=build/checks_b0
-COMPACT_CHECKS = FLOW_DIR=$(COMPACT_DIR) PLACE_DEF=$(COMPACT_DIR)/3_place.def FINAL_DEF=$(COMPACT_DIR)/7_eco.def \
-  FINAL_SPEF=$(COMPACT_DIR)/7_eco.spef FINAL_NETLIST=$(COMPACT_DIR)/7_eco.v FUNC_SDC=constraints/compact/func.sdc \
+COMPACT_CHECKS = FLOW_DIR=$(COMPACT_DIR) PLACE_DEF=$(COMPACT_DIR)/3_place.def FINAL_DEF=$(COMPACT_DIR)/8_power.def \
+  FINAL_SPEF=$(COMPACT_DIR)/8_power.spef FINAL_NETLIST=$(COMPACT_DIR)/8_power.v FUNC_SDC=constraints/compact/func.sdc \
   CHECK_DIR=build/checks_compact FLOORPLAN_PLAN=compact FLOORPLAN_PLACED_ONLY=outline,keepouts,pins,macros,scan,layers,tracker
 .PHONY: signoff own-checks own-checks-a0 own-checks-b0 own-checks-compact
 signoff:

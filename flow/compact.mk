@@ -71,3 +71,11 @@ LAYOUT_SETTINGS += ROUTE_LAYER_ADJUSTMENTS=$(ROUTE_LAYER_ADJUSTMENTS)
 # (runs/compact_closure.rst).
 ECO_SETTINGS := START_HOLD_UNCERTAINTY=10 ECO_HOLD_UNCERTAINTY=10 ECO_SLEW_MARGIN=5 SLEW_BUFFERS_ONLY=1 \
   ECO_SETUP_MARGIN=45 ECO_REMOVE_DEAD=1 ECO_REROUTE_ALL=1
+
+# Power recovery on the routed ECO layout
+# SLVT cells whose worst setup slack at SS is 20 ps or more, and whose output nets stay under 80% of
+# the transition limit, take their LVT twins, which share footprint and pins, so nothing is placed or
+# routed again. Trades on any path left under 5 ps, or that put a pin over the limit less 2% where it
+# was not over before, are undone. On compact-final-2 this traded about 20,000 cells and kept setup,
+# hold and the pins over the limit as they were (runs/compact_closure.rst).
+POWER_SETTINGS := POWER_SETUP_GUARD=20 POWER_SETUP_FLOOR=5 POWER_SLEW_SHARE=0.8 POWER_SLEW_MARGIN=2

@@ -9,8 +9,8 @@ flow = "build/compact"
 
 [files]
 synth = "$flow/1_synth.v"
-def = "$flow/7_eco.def"
-gds = "$flow/7_eco.gds"
+def = "$flow/8_power.def"
+gds = "$flow/8_power.gds"
 
 [[macro]]
 name = "fakeram7_64x256"
