@@ -442,7 +442,9 @@ to east, its clocks, modes, port budgets and scan chains are A0's, so the ray
 core's logic around it is the same. It is not signed off yet (the README's
 section "Compact derivative"), and its views are built by ``make
 handoff-compact``. The figures below are from the layout of run compact-final-2
-(run record "Compact derivative closure") and, for A0, from signoff-9's build.
+(run record "Compact derivative closure"), which the release run signoff-compact-3
+rebuilt with the same clock tree and placement, and, for A0, from signoff-9's
+build.
 
 .. list-table::
    :header-rows: 1
@@ -498,7 +500,7 @@ handoff-compact``. The figures below are from the layout of run compact-final-2
      - 69.1 to 71.5 ps and 42.7 to 44.3 ps
      - 73.3 to 75.0 ps and 44.5 to 46.3 ps
    * - Static drop
-     - 0.76% (5.35 mV), signoff-compact-2
+     - 0.76% (5.34 mV), signoff-compact-3
      - 0.51% a rail
 
 The pins keep their edges and order, and each bank's pins move with its macro
@@ -507,13 +509,18 @@ row, so the derivative's pins sit lower and closer together than A0's: bank 0's
 clock check (``make check-clock-tree``) on the ``func`` constraints with their
 driving cell, for both layouts, so they differ from the hand-off figures of the
 section "Clock insertion" by the driving cell. The derivative's tree spreads 84.0
-ps at SS, against 42.9 ps in A0, and its port registers stay within 30 ps of
-their mean arrival. Treat its clock pin as for A0, with the derivative's own
-timing model.
+ps at SS, against 42.9 ps in A0, and its port registers spread up to 41.6 ps
+from their own mean arrival by the sign-off command's figure, more than the 30 ps
+that A0 keeps. Treat its clock pin as for A0, with the derivative's own timing
+model.
 
-The derivative's views, with signoff-compact-2's report, were built with ``make
-handoff-compact`` on compact-final-2's layout. Its timing models give a clock-to-output of 151.6 to
-904.7 ps at SS, 109.9 to 680.8 ps at TT and 86.3 to 560.2 ps at FF over its
-1,919 outputs, and the check that the three corners are kept apart passed. The
-layout is not signed off: 132 pins miss the 110 ps data transition limit (run
-record "Compact derivative sign-off"), so do not take its GDS into a chip yet.
+The derivative's views, with the report of its release run signoff-compact-3,
+were built with ``make handoff-compact`` on the layout of that run, after its
+power recovery (``8_power``). Its timing models give a clock-to-output of 154.8
+to 935.6 ps at SS, 111.7 to 702.4 ps at TT and 87.3 to 571.6 ps at FF over its
+1,919 outputs (151.6 to 904.7 ps at SS before the power recovery, whose LVT
+cells are slower), and the check that the three corners are kept apart passed.
+The layout is not signed off: 132 pins miss the 110 ps data transition limit,
+and its port registers spread 41.6 ps from their mean clock arrival at SS
+against 30 ps (run record "Compact derivative sign-off"), so do not take its
+GDS into a chip yet.

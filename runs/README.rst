@@ -10,7 +10,9 @@ the failing paths or report lines, the diagnosis and the fix.
 
 The RTL was frozen at commit 77b04ff. Every run from signoff-3 on uses it.
 Release 1.0 is commit 5d1e9d5, which run signoff-9 signed off for both
-revisions (release.rst).
+revisions (release.rst). The compact derivative's release run is signoff-compact-3 at commit
+f374460 (compact_signoff.rst); it did not sign the derivative off, and release
+1.1 is not named.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +327,83 @@ revisions (release.rst).
      - 0 (routing, DRC and LVS pass)
      - 15,646
      - compact_signoff.rst
+   * - a0-power
+     - 77b04ff (release 1.0 layout)
+     - own idle power check's load window priced on A0's final layout, for the derivative's power comparison: 48.8 mW, 12.8 mW of standard cells
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - compact_closure.rst
+   * - g40, g20, g10, m10
+     - 77b04ff (scripts f374460 in laypnr)
+     - derivative, SLVT traded for LVT on compact-final-2 in laypnr: about 19,300 cells, six new pins over 110 ps in the final timing
+     - +4.8 (flow)
+     - \-
+     - +4.7 (flow)
+     - \-
+     - \-
+     - 15,647
+     - compact_closure.rst
+   * - power-1
+     - 77b04ff (commit f374460)
+     - derivative, power recovery stage (8_power) on compact-final-2: 19,997 cells traded, load window 49.8 to 49.3 mW
+     - +4.8 (flow)
+     - 0 (flow)
+     - +4.7 (flow)
+     - \-
+     - 0 (unchanged wires)
+     - 15,647
+     - compact_closure.rst
+   * - r1-power
+     - 77b04ff
+     - derivative, LVT logic traded for RVT after power-1 (trial): 58,885 cells, load window 49.3 to 49.1 mW
+     - +4.8 (stage timer)
+     - \-
+     - \-
+     - \-
+     - 0 (unchanged wires)
+     - 15,647
+     - compact_closure.rst
+   * - t3
+     - 77b04ff
+     - derivative, global-route stage again with the earlier slew buffers removed (judged at global route)
+     - -139.8 (global routes)
+     - \-
+     - +3.5 (global routes)
+     - \-
+     - \-
+     - 15,434
+     - compact_closure.rst
+   * - s1
+     - 77b04ff
+     - derivative, drivers of nets over 110 ps traded from LVT to SLVT on power-1's layout (trial): 98 cells, 132 to 114 pins over at SS
+     - +4.8 (flow)
+     - \-
+     - +4.7 (flow)
+     - \-
+     - 0 (unchanged wires)
+     - 15,647
+     - compact_closure.rst
+   * - signoff-compact-3
+     - 77b04ff (commit f374460)
+     - make signoff SIGNOFF_REVISIONS=compact with --release from a clean checkout on the rebuilt layout (8_power): SIGNOFF FAIL, 26 passed; electrical failed (132 slew pins), goals failed (power 81.907 mW, cell area); lock not applicable (no locked copy beside the clone; --only lock passed)
+     - +4.8
+     - 0
+     - +4.7
+     - \-
+     - 0 (routing, DRC and LVS pass)
+     - 15,646
+     - compact_signoff.rst
+   * - hashes-3
+     - 77b04ff (commit f374460)
+     - make check-release-hashes: A0 and B0 rebuilt, 8 of 8 files equal release 1.0's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_hashes.rst

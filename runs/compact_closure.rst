@@ -525,3 +525,153 @@ routed wires for the nets it creates, or that keeps such nets short, is the
 next attempt; none of those tried here (e1, e3, e5, e8 to e12, r1) kept setup
 and cleared the limit. ``make check-release-hashes``
 then rebuilt B0 with this ECO script and matched all 8 of release 1.0's hashes.
+
+Power recovery
+--------------
+
+signoff-compact-2 read 82.262 mW of workload power against the goal of
+81.48 mW, A0's figure (81.489 mW in signoff-9). Of that, 72.14 mW are the
+macros, the same in both layouts, so the standard cells must lose 0.78 of their
+10.12 mW, 7.7%. The own idle power check's load window, priced on A0's final
+layout (run a0-power, ``make check-idle-power`` on ``build/flow``) and on
+compact-final-2 with the same script, shows where the difference lies:
+
+.. list-table:: Load window, standard cells and macros, mW (runs a0-power and compact-final-2)
+   :header-rows: 1
+
+   * - Group
+     - A0
+     - compact-final-2
+     - after the power recovery (8_power)
+   * - Sequential
+     - 2.63
+     - 2.65
+     - 2.65
+   * - Combinational
+     - 5.17
+     - 5.97
+     - 5.53
+   * - Clock
+     - 4.93
+     - 5.13
+     - 5.13
+   * - Macros
+     - 36.0
+     - 36.0
+     - 36.0
+   * - Total
+     - 48.8
+     - 49.8
+     - 49.3
+
+Priced cell by cell (``report_power -instances`` on each final layout with the
+load window's activity), the derivative has 42,470 buffers and inverters against
+A0's 31,201 (4.49 against 3.68 mW), and 20,157 of them are SLVT against 10,097
+(2.76 against 1.60 mW, of which 0.28 against 0.14 mW leakage). By name, the
+slew repair's ``load_slew`` buffers are 13,475 (1.23 mW) against A0's 1,598
+(0.17 mW): the placement's slew repair alone found 5,033 nets over the limit and
+added 8,796 buffers, against 608 and 1,476 in A0, since the derivative's placer
+keeps none of its own buffering and every later stage repairs to 110 ps less 5%.
+Setup repair's ``rebuffer`` cells are 14,643 against 17,081.
+
+Attempt 1, adopted: SLVT traded for LVT on the routed layout. An ASAP7 cell and
+its LVT twin share footprint and pins, so only the masters change. LVT leaks a
+tenth of SLVT (NAND2xp5 at TT: 649 against 6,754 pW) and draws about 12% less
+internal energy a transition (BUFx4f), for about 13% more delay.
+``flow/power_recover.tcl`` (stage 8_power) times the layout at SS as the final
+timing does, trades each SLVT cell whose worst setup slack is 20 ps or more and
+whose output nets stay under 88 ps, from the most slack down in batches of 500,
+then undoes every trade on a path under 5 ps and every trade that puts a pin over
+107.8 ps (110 ps less 2%) that was not over it before. On compact-final-2 (run
+power-1, ``make compact`` at f374460 from the existing ECO layout):
+
+.. code-block:: text
+
+   power: start, setup slack 4.8 ps at SS
+   power: 25499 SLVT cells may trade, 2 left as they are for their names
+   power: 24473 cells traded, setup slack -124.2 ps at SS
+   power: round 1, 4399 trades undone, setup slack -10.6 ps at SS
+   power: round 3, 7 trades undone, setup slack 4.8 ps at SS
+   power: 19997 cells traded; SLVT 5504 of 104722 cells (5.3%); setup slack 4.8 ps at SS (start 4.8)
+   timing: func ss setup slack 4.8 ps, hold slack 9.7 ps
+   timing: func ff setup slack 200.1 ps, hold slack 4.7 ps
+
+Setup, hold and the 132 pins over 110 ps at SS stay as they were; the
+combinational group loses 0.44 mW (0.17 internal, 0.25 leakage), 3.2% of the
+standard cells' 13.8 mW in this window, less than half of the 7.7% needed. The
+stage took 13 min 46 s with its extraction, timing and GDS.
+
+The same script first ran in laypnr (trials g40, g20, g10 and m10, with guards
+of 40, 20 and 10 ps): it traded about 19,300 cells with the same power, but
+laypnr's timer read the transition at every driver's output pin as zero and
+timed the output ports against another reference register (setup -3.6 ps where
+the final timing reads +4.8 ps), so six pins that its trades slowed were over
+110 ps in the final timing (113.5 ps at ``load_slew151380/A``) while laypnr saw
+none. The stage therefore runs in OpenROAD, whose timer is the final timing's
+(``tools/README.rst``). The same comparison explains part of the closing ECO's
+disagreement with the final timing: with the constraints read before the wires,
+as ``flow/eco.tcl`` reads them, laypnr put compact-final-2's setup at -20.8 ps;
+with them read after, at -3.6 ps.
+
+Attempt 2, not adopted: LVT traded for RVT after attempt 1 (trial r1-power). RVT
+leaks a tenth of LVT again (NAND2xp5: 66 against 649 pW) at a further delay
+cost. The stage's script, with the RVT views loaded and registers, clock gates
+and latches left out, ran on power-1's layout with a guard of 40 ps, a floor of
+10 ps, output nets under 77 ps and a 5% transition margin. It traded 58,885 of
+77,267 LVT logic cells and kept setup at +4.8 ps at SS (after twelve undo rounds)
+and the pins over the limit (182 over 104.5 ps, none new), by the stage's own
+timer, which is the final timing's; hold only gains from slower data cells.
+The combinational group fell from 5.53 to 5.34 mW (0.11 internal, 0.06 leakage,
+0.03 switching), the load window from 49.3 to 49.1 mW against A0's 48.8. With
+attempt 1, the standard cells lose 5.1% of their power in this window, against
+the 7.7% needed, and the RVT flavour would add its views to every stage, view
+and check of the derivative, and 37 minutes of trading; it was not adopted.
+
+Attempt 3, not adopted: the slew repair's buffers of the earlier stages built
+again on the global routes (trial t3). The placement and repair stages buffer
+slew on estimated wires, and every later repair keeps those buffers, so the
+global-route stage of compact-final-2's flow was run again from its
+``4_repair.odb`` with the 7,723 ``load_slew`` buffers (BUF cells only) removed
+after global routing and before the stage's own repairs, which then repaired
+slew, setup and hold on the global routes as before. Judged at global route
+against the same stage of compact-final-2:
+
+.. list-table:: Global-route stage (runs compact-final-2 and t3)
+   :header-rows: 1
+
+   * - Figure
+     - compact-final-2
+     - t3
+   * - Setup slack at SS after repair
+     - -72.1 ps
+     - -139.8 ps
+   * - Hold slack at FF after repair
+     - +6.2 ps
+     - +3.5 ps
+   * - Buffers and inverters
+     - 37,812
+     - 36,781
+   * - ``load_slew`` buffers
+     - 13,206
+     - 15,169
+   * - Standard cells, cell area
+     - 103,746, 15,579.6 um2
+     - 104,926, 15,434.0 um2
+
+With the buffers out, setup read -1,896 ps at SS: the 110 ps limit needs them
+where they were, and slew repair on the global routes put back all but 1,031
+buffers and inverters (2.7%), for 67.7 ps more setup to mend. So the buffering
+is what the 110 ps limit costs on this outline, not a relic of estimated wires,
+and this trial went no further than global route.
+
+A further slew trial on the power-recovered layout (trial s1) traded the other
+way, in the same footprint: the driver of each net with a pin over 110 ps at
+SS, and the drivers of that driver's inputs, went from LVT to SLVT where they
+were LVT logic or buffers, in two rounds (98 cells, the second round found
+none). By the final timing's script on the traded DEF with power-1's
+extraction, the pins over 110 ps fell from 132 to 114 at SS and from 48 to 46 at
+FF, with setup (+4.8 ps SS) and hold (+4.7 ps func FF, +7.5 ps shift FF)
+unchanged. The rest are wire: a stronger driver of the same footprint does not
+bring a 91 um net under the limit. The trial came after the ``--release`` run of
+release 1.1 had started, so it is not in that release; added to the power
+recovery stage, it would take 18 pins off the slew miss at no timing cost.

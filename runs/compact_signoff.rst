@@ -155,3 +155,108 @@ utilization, 62.57% against 60 +/- 2%. The cell, clock tree and idle power
 checks, run on their own on the same layout afterwards, passed: SLVT 24.3% of
 104,740 cells, hold buffers 5.93% of cell area, clock transition 71.6 ps at SS,
 macro clock pins 67.4 to 83.6 ps early at FF, idle power 13.0% of full load.
+
+signoff-compact-3 (commit f374460): the release run
+----------------------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_REVISIONS=compact SIGNOFF_COMPACT_ARGS=--release``
+in a fresh clone of f374460 with ``build/`` linked to an empty folder, with
+nothing else heavy beside the command: the power trials r1-power and s1 ran
+beside the flow on one to four threads, and the own target checks, one clock
+report and the lock check below, on two threads or fewer, beside the command. The
+whole target took 3 h 28 min. The flow rebuilt the derivative from synthesis in
+58 minutes at 12 threads (about 50 to the closing ECO's timing and 8 for the
+power recovery with its extraction, timing and GDS), and its ``7_eco.def`` and
+``8_power.def`` equalled compact-final-2's and power-1's byte for byte. The
+command ran from 04:37 to 07:06 UTC (2 h 29 min), the last 84 minutes in the
+timing audits at SS, and ended with
+
+.. code-block:: text
+
+   SIGNOFF FAIL chebec_rsu_compact (not signed off): 26 passed; failed: electrical, goals;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+With the release bars (``"release": true``), the electrical and goals items that
+signoff-compact-2 left open under their pending rows fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - size, placement, structure, design, grid, equiv, macros, crossings, lvs,
+       coverage, bench, rtl, parasitics, slack, corners, power, ir, routing,
+       gatesim, drc, mutants, exceptions, clocks, constrained, sdc
+     - pass (structure 7 of 7, lvs 7 of 7, routing 5 of 5, drc 3 of 3, slack
+       39 of 39, clocks 16 of 16)
+   * - electrical
+     - fail, 7 of 13 items pass: ``slew/func`` and ``slew/shift`` at SS (132
+       pins over 110 ps, worst ``hold136290/A`` 286.7 ps), TT (63 pins) and FF
+       (48 pins)
+   * - goals
+     - fail, 4 of 6 items pass: ``power_mw`` 81.907 mW against at most
+       81.48 mW, ``cell_area_um2`` 15,646 um2 against at most 14,199 um2
+   * - record
+     - pass, 23 of 23 figures within their record (power 81.907 against
+       82.262 mW)
+   * - lock, frozen, antenna, rebuilt, levels, faults
+     - not applicable
+
+Its figures against signoff-compact-2's, the layout before the power recovery:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-compact-2
+     - signoff-compact-3
+   * - Workload power
+     - 82.262 mW
+     - 81.907 mW
+   * - Leakage power
+     - 2.028 mW
+     - 1.778 mW
+   * - Internal power
+     - 39.146 mW
+     - 39.048 mW
+   * - Switching power
+     - 5.088 mW
+     - 5.081 mW
+   * - Setup slack at SS, hold slack at FF
+     - +4.8 ps, +4.7 ps
+     - +4.8 ps, +4.7 ps
+   * - Worst data transition at SS
+     - 287.2 ps (132 pins over)
+     - 286.7 ps (132 pins over)
+   * - Static IR drop
+     - 0.76% (5.35 mV)
+     - 0.76% (5.34 mV)
+   * - Cell area, cells, wire
+     - 15,646.5 um2, 104,740, 1.558 m
+     - 15,646.5 um2, 104,740, 1.558 m
+
+The own checks ran beside the command. The floorplan of the placed design, scan
+shift through 24 chains and the four-state reset on RTL and netlist passed, and
+the target checks stopped at utilization (62.57% against 60 +/- 2%). The cell,
+clock tree and idle power checks, run on their own on the same layout while the
+command ran, passed: SLVT 5.3% of 104,740 cells, hold buffers 5.93% of cell
+area, clock transition 71.6 ps at SS, macro clock pins 67.4 to 83.6 ps early at
+FF, idle power 11.3% of full load (1.5 of 13.3 mW of standard cells).
+
+The lock check was not applicable here, because the clone stood where the
+command finds no locked copy. ``signoff run signoff/chebec_rsu_compact.toml
+--only lock`` on the same limits files, with its own output folder, passed 3 of 3
+items (0 of 20 locked files missing or changed).
+
+The port-register target is a miss that neither this run nor the records before
+it had named. The specification keeps port registers within 30 ps of their mean
+clock arrival at every corner, and the table of targets reads A0's from the
+command's ``port_skew`` figure (20.4 ps at SS in signoff-9). The command's own
+bar for ASAP7 is 5% of the period, 47.15 ps, so its clocks check passed here
+with 41.6 ps at SS (``u_fetch_tracker.ret_hot_q[165]``, 41.6 ps after the mean of
+the port registers), 34.8 ps at TT and 32.1 ps at FF; signoff-compact-2 had the
+same figures. The project's clock report on the same layout puts 304 of 5,821
+port registers outside 30 ps at SS (193 of ``u_mem_if.return_data`` up to 41.8
+ps early, 48 of the tracker's hot registers up to 41.9 ps late) and 48 at FF.
+The clock tree stage pulls port registers within 25 ps of the mean on estimated
+wires, and routing the tree moved them out. Nothing has been tried against it.

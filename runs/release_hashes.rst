@@ -85,7 +85,10 @@ when a file is missing or its GDS records or SPEF header can't be read, and when
 the record has a line that it can't read, lacks a row or repeats one. It passed
 8 of 8 on the rebuild and on signoff-9's build, and again after each change to
 the flow scripts that A0 and B0 share with the compact derivative, last with the
-closing ECO script of commit aaae0c3. On its bad input, the stand-in
+closing ECO script of commit aaae0c3, and at commit f374460 (run hashes-3, in
+the clean checkout of the derivative's release run signoff-compact-3, 8 min 39 s
+at eight threads), after the derivative's power recovery stage was added to the
+make include. On its bad input, the stand-in
 flow folder ``tests/cases/release_flow`` with
 ``tests/cases/release_hashes_altered.csv``, it fails with ``7_b0.v differs``.
 
