@@ -31,6 +31,12 @@ POWER_DEF := $(FLOW_DIR)/8_power.def
 POWER_SPEF := $(FLOW_DIR)/8_power.spef
 POWER_GDS := $(FLOW_DIR)/8_power.gds
 POWER_TIMING := $(FLOW_DIR)/power_timing/timing.txt
+SKEW1_DB := $(FLOW_DIR)/7_skew1.odb
+SKEW1_DEF := $(FLOW_DIR)/7_skew1.def
+SKEW1_SPEF := $(FLOW_DIR)/7_skew1.spef
+SKEW_DEF := $(FLOW_DIR)/7_skew.def
+SKEW_SPEF := $(FLOW_DIR)/7_skew.spef
+SKEW_TIMING := $(FLOW_DIR)/skew_timing/timing.txt
 
 # The tree builder trades skew for slack unless bounded. 40 ps keeps port registers inside the
 # specification's 30 ps of the mean, and 60 ps of aim holds the clock transition under 80 ps at SS.
@@ -75,7 +81,7 @@ define time_layout
 	cat $(6)
 endef
 
-.PHONY: cts repair grt route final gds final-image final-timing b0 b0-exposure eco power
+.PHONY: cts repair grt route final gds final-image final-timing b0 b0-exposure eco power skew
 
 cts: $(CTS_DEF)
 repair: $(REPAIR_DEF)
@@ -87,6 +93,7 @@ final-timing: $(FINAL_TIMING)
 b0: $(B0_GDS) $(B0_TIMING)
 eco: $(ECO_GDS) $(ECO_TIMING)
 power: $(POWER_GDS) $(POWER_TIMING)
+skew: $(SKEW_TIMING)
 final-image: $(FINAL_IMAGE)
 
 # Content checksums of each stage's inputs
@@ -235,13 +242,53 @@ $(ECO_TIMING): $(FLOW_DIR)/eco_timing.sum
 $(ECO_GDS): $(FLOW_DIR)/eco_gds.sum
 	$(call merge_gds,$(ECO_DEF),7_eco_gds)
 
-# Power recovery of a derivative on its routed ECO layout: threshold flavours traded where slack allows
+# Port register skew ECO of a derivative on its routed ECO layout, in two rounds: clock tree cells sized,
+# or late subtrees hung on a nearer net, so that the port registers lie within the aim about the mean
+# clock arrival, with hold mended where that takes it. laypnr times the clock pins on the extracted
+# wires, changes the tree and routes the changed nets again on its own database: from a database made
+# from DEF, as the power recovery writes it, the router left 74 violations among the changed nets and
+# did not converge, where from its own it left 7 and then none. The second round starts from the
+# first's extracted wires, since the first foresees the nets that it routes again only by estimate.
+# OpenROAD extracts and times each result as for the other stages.
+$(FLOW_DIR)/skew1.sum: $(ECO_TIMING) FORCE
+	$(call content_sum,$(ECO_DEF) $(ECO_SPEF) $(FUNC_SDC) flow/port_skew.tcl,$(SKEW_SETTINGS) $(LAYOUT_SETTINGS))
+
+$(FLOW_DIR)/skew1_spef.sum: $(SKEW1_DEF) FORCE
+	$(call content_sum,$(SKEW1_DEF) flow/extract.tcl,)
+
+$(FLOW_DIR)/skew.sum: $(SKEW1_SPEF) FORCE
+	$(call content_sum,$(SKEW1_DEF) $(SKEW1_SPEF) $(FUNC_SDC) flow/port_skew.tcl,$(SKEW_SETTINGS) $(LAYOUT_SETTINGS))
+
+$(FLOW_DIR)/skew_spef.sum: $(SKEW_DEF) FORCE
+	$(call content_sum,$(SKEW_DEF) flow/extract.tcl,)
+
+$(FLOW_DIR)/skew_timing.sum: $(SKEW_SPEF) FORCE
+	$(call content_sum,$(SKEW_DEF) $(SKEW_SPEF) $(FUNC_SDC) $(SHIFT_SDC) flow/timing.tcl,)
+
+$(SKEW1_DEF): $(FLOW_DIR)/skew1.sum
+	$(call run_layout,flow/port_skew.tcl,7_skew1,skew1,SKEW_LABEL=skew1 SKEW_IN_DB=$(ECO_DB) \
+	  SKEW_IN_SPEF=$(ECO_SPEF) SKEW_STEM=$(FLOW_DIR)/7_skew1 $(SKEW_SETTINGS))
+
+$(SKEW1_SPEF): $(FLOW_DIR)/skew1_spef.sum
+	$(call run_extract,$(SKEW1_DEF),$@,7_skew1_spef)
+
+$(SKEW_DEF): $(FLOW_DIR)/skew.sum
+	$(call run_layout,flow/port_skew.tcl,7_skew,skew,SKEW_LABEL=skew SKEW_IN_DB=$(SKEW1_DB) \
+	  SKEW_IN_SPEF=$(SKEW1_SPEF) SKEW_STEM=$(FLOW_DIR)/7_skew $(SKEW_SETTINGS))
+
+$(SKEW_SPEF): $(FLOW_DIR)/skew_spef.sum
+	$(call run_extract,$(SKEW_DEF),$@,7_skew_spef)
+
+$(SKEW_TIMING): $(FLOW_DIR)/skew_timing.sum
+	$(call time_layout,$(SKEW_DEF),$(SKEW_SPEF),$(FUNC_SDC),$(SHIFT_SDC),$(FLOW_DIR)/skew_timing,$@)
+
+# Power recovery of a derivative on its routed skew ECO layout: threshold flavours traded where slack allows
 # OpenROAD runs this step, because the router's timer read the pins' transitions at the drivers as
 # zero and timed the output ports against another reference register than the final timing (-3.6 ps
 # against +4.8 ps on the same layout), so that its trades broke the transition limit at six pins that
 # the final timing reads. OpenROAD writes DEF and netlists, and laypnr makes the database from the DEF.
-$(FLOW_DIR)/power.sum: $(ECO_TIMING) FORCE
-	$(call content_sum,$(ECO_DEF) $(ECO_SPEF) $(FUNC_SDC) flow/power_recover.tcl flow/db_from_def.tcl,$(POWER_SETTINGS) MAX_TRANSITION=$(MAX_TRANSITION))
+$(FLOW_DIR)/power.sum: $(SKEW_TIMING) FORCE
+	$(call content_sum,$(SKEW_DEF) $(SKEW_SPEF) $(FUNC_SDC) flow/power_recover.tcl flow/db_from_def.tcl,$(POWER_SETTINGS) MAX_TRANSITION=$(MAX_TRANSITION))
 
 $(FLOW_DIR)/power_spef.sum: $(POWER_DEF) FORCE
 	$(call content_sum,$(POWER_DEF) flow/extract.tcl,)
@@ -254,8 +301,8 @@ $(FLOW_DIR)/power_gds.sum: $(POWER_DEF) FORCE
 
 $(POWER_DEF): $(FLOW_DIR)/power.sum
 	@echo "8_power: OpenROAD, log in $(FLOW_DIR)/8_power.log"
-	@LEF_FILES="$(LEF_FILES)" FUNC_SDC=$(FUNC_SDC) MAX_TRANSITION=$(MAX_TRANSITION) POWER_IN_DEF=$(ECO_DEF) \
-	  POWER_IN_SPEF=$(ECO_SPEF) POWER_STEM=$(FLOW_DIR)/8_power $(POWER_SETTINGS) \
+	@LEF_FILES="$(LEF_FILES)" FUNC_SDC=$(FUNC_SDC) MAX_TRANSITION=$(MAX_TRANSITION) POWER_IN_DEF=$(SKEW_DEF) \
+	  POWER_IN_SPEF=$(SKEW_SPEF) POWER_STEM=$(FLOW_DIR)/8_power $(POWER_SETTINGS) \
 	  openroad -threads $(THREADS) -exit -no_splash flow/power_recover.tcl > $(FLOW_DIR)/8_power.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/8_power.log; exit 1; }
 	@grep "^power: " $(FLOW_DIR)/8_power.log
