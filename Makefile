@@ -68,10 +68,11 @@ include model/model.mk
 include scripts/checks.mk
 include tests/formal/formal.mk
 
-# Compact derivative through its closing ECO, its power recovery and their final timing, in its own flow folder
+# Compact derivative through its closing ECO, its port register skew ECO, its power recovery and their
+# final timing, in its own flow folder
 .PHONY: compact
 compact:
-	$(MAKE) --no-print-directory VARIANT=compact eco power
+	$(MAKE) --no-print-directory VARIANT=compact eco skew power
 
 # Pictures of the placed layout
 IMAGE_DIR ?= doc/images

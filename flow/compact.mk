@@ -79,3 +79,14 @@ ECO_SETTINGS := START_HOLD_UNCERTAINTY=10 ECO_HOLD_UNCERTAINTY=10 ECO_SLEW_MARGI
 # was not over before, are undone. On compact-final-2 this traded about 20,000 cells and kept setup,
 # hold and the pins over the limit as they were (runs/compact_closure.rst).
 POWER_SETTINGS := POWER_SETUP_GUARD=20 POWER_SETUP_FLOOR=5 POWER_SLEW_SHARE=0.8 POWER_SLEW_MARGIN=2
+
+# Port register skew on the routed ECO layout, ahead of the power recovery, which leaves the clock
+# tree as it is
+# The tree is balanced on estimated wires, and the routed clock nets left port registers up to 41.6 ps
+# from the mean clock arrival at SS (signoff-compact-3), against the specification's 30 ps. The stage
+# sizes clock tree cells, or hangs a late subtree on a nearer net of its own clock gate, on the
+# extracted wires, wherever a port register lies more than 27 ps from the mean at SS or FF, and aims
+# at 25 ps, which leaves room for the nets that it routes again. It mends hold with delay cells where a
+# change takes an endpoint under 8 ps at FF (the script's default), and runs twice, the second time on
+# the first's extracted wires (runs/compact_closure.rst).
+SKEW_SETTINGS := SKEW_AIM=25 SKEW_TRIGGER=27 SKEW_REHANG_REACH=25

@@ -224,6 +224,66 @@ if {[llength $added]} {
   error "power: trades left pins over the transition limit: [lrange $added 0 9]"
 }
 
+# Trade the drivers of the pins still over the limit up to SLVT
+# Most pins over the limit are wire-bound, but a faster driver, and a faster driver of its inputs,
+# whose transition it passes on, takes some of them under it: on power-1's layout this took 98 cells
+# and 18 pins with setup and hold unchanged (runs/compact_closure.rst, trial s1). Registers, clock
+# gates and the clock network keep their flavour. Faster cells only add setup slack; hold is read by
+# the final timing.
+proc slvt_twin {master} {
+  set name [$master getName]
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $name]} { return "NULL" }
+  if {![regsub {_L$} $name {_SL} other]} { return "NULL" }
+  [ord::get_db] findMaster $other
+}
+set raised [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  set count 0
+  dict for {pin_name dummy} [slew_violators $::env(POWER_STEM)_slew_after.rpt] {
+    foreach pin [get_pins -quiet $pin_name] {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set cells [list [get_cells -of_objects $driver]]
+        foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+          foreach net [get_nets -quiet -of_objects $input] {
+            foreach source [get_pins -quiet -of_objects $net -filter "direction == output"] {
+              lappend cells [get_cells -of_objects $source]
+            }
+          }
+        }
+        foreach cell $cells {
+          set name [get_full_name $cell]
+          if {![plain $name]} continue
+          set inst [$block findInst $name]
+          if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+          set clock 0
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+          }
+          if {$clock} continue
+          set faster [slvt_twin [$inst getMaster]]
+          if {$faster eq "NULL"} continue
+          # A cell traded down above goes back to its own flavour
+          if {[dict exists $traded $name]} {
+            dict unset traded $name
+          } else {
+            dict set raised $name [[$inst getMaster] getName]
+          }
+          trade $inst $faster
+          incr count
+        }
+      }
+    }
+  }
+  report_check_types -max_slew -violators > $::env(POWER_STEM)_slew_after.rpt
+  set after [slew_violators $::env(POWER_STEM)_slew_after.rpt]
+  puts "power: slew round $round, $count cells traded up to SLVT, [dict size $after] pins over $limit ps"
+  if {$count == 0} break
+}
+set end_wns [setup_wns]
+set report [open $::env(POWER_STEM)_raised.rpt w]
+dict for {name old} $raised { puts $report "$name $old" }
+close $report
+
 # Report and save
 # The database is written from the DEF in a session of the router, which reads no other schema.
 set slvt 0
@@ -234,8 +294,8 @@ foreach inst [$block getInsts] {
   incr cells
   if {[string match {*_SL} [$master getName]]} { incr slvt }
 }
-puts [format "power: %d cells traded; SLVT %d of %d cells (%.1f%%); setup slack %s ps at SS (start %s)" \
-  [dict size $traded] $slvt $cells [expr {100.0 * $slvt / $cells}] $end_wns $start_wns]
+puts [format "power: %d cells traded, %d traded up; SLVT %d of %d cells (%.1f%%); setup slack %s ps at SS (start %s)" \
+  [dict size $traded] [dict size $raised] $slvt $cells [expr {100.0 * $slvt / $cells}] $end_wns $start_wns]
 set report [open $::env(POWER_STEM)_traded.rpt w]
 dict for {name old} $traded { puts $report "$name $old" }
 close $report

@@ -67,3 +67,10 @@ scheme = "reset"
 from = ["apb_presetn"]
 modes = ["func"]
 reason = "the APB reset asserts asynchronously and is released through its two-flop synchronizer"
+
+# Port registers within 30 ps of the mean clock arrival, as the specification's targets hold at every
+# corner. Sign-off's own bar for ASAP7 is 5% of the period, so the target is given here as a goal on
+# its port_skew figure.
+[[goal]]
+figure = "port_skew_ns"
+max = 0.030
