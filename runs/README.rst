@@ -407,3 +407,73 @@ f374460 (compact_signoff.rst); it did not sign the derivative off, and release
      - \-
      - \-
      - release_hashes.rst
+   * - try1
+     - 77b04ff
+     - derivative, port register skew trial on power-1's layout: delay buffers ahead of early subtrees, late subtrees hung one level up; 1 of 10 changes kept (delays cost setup or hold, hanging up moved 61 to 64 ps)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - compact_closure.rst
+   * - try2, try3
+     - 77b04ff
+     - derivative, port register skew trials: clock cells sized only; tracker's late registers stay at 39.9 to 41.1 ps, router left 100 and 181 violations in the core's centre
+     - \-
+     - \-
+     - \-
+     - \-
+     - 100, 181
+     - \-
+     - compact_closure.rst
+   * - skew-1
+     - 77b04ff
+     - derivative, skew stage after the power recovery on the database made from DEF: router 74, then 10,150 violations; stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 10,150
+     - \-
+     - compact_closure.rst
+   * - sk7
+     - 77b04ff
+     - derivative, skew stage, one round on the ECO database: port registers -24.4 to +33.4 ps at SS; hold -11.8 ps at FF on tracker scan paths
+     - +4.8 (flow)
+     - \-
+     - -11.8 (flow)
+     - \-
+     - 0
+     - \-
+     - compact_closure.rst
+   * - skew-2
+     - 77b04ff (commit 6138c7c)
+     - derivative, make VARIANT=compact skew power: two skew rounds with hold mending (14 changes, 39 delay cells), power recovery with slew drivers traded up; port registers -24.4 to +27.0 ps at SS (own measurement), 125 pins over 107.8 ps
+     - +4.4 (flow)
+     - \-
+     - +1.8 (flow)
+     - \-
+     - 0
+     - \-
+     - compact_closure.rst
+   * - hashes-4
+     - 77b04ff (commit 6138c7c)
+     - make check-release-hashes on the existing A0 and B0 builds (no stage's inputs changed, nothing rebuilt): 8 of 8 files equal release 1.0's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - release_hashes.rst
+   * - signoff-compact-4
+     - 77b04ff (commit 6138c7c)
+     - make signoff SIGNOFF_REVISIONS=compact with --record on skew-2's layout: SIGNOFF OPEN, 26 passed; electrical open (115 slew pins), goals open (power 81.906 mW, cell area); port_skew 27.0 ps passes its 30 ps goal
+     - +4.4
+     - 0
+     - +1.8
+     - \-
+     - 0 (routing, DRC and LVS pass)
+     - 15,649
+     - compact_signoff.rst

@@ -675,3 +675,118 @@ unchanged. The rest are wire: a stronger driver of the same footprint does not
 bring a 91 um net under the limit. The trial came after the ``--release`` run of
 release 1.1 had started, so it is not in that release; added to the power
 recovery stage, it would take 18 pins off the slew miss at no timing cost.
+
+The trial is now part of the power recovery (commit 6138c7c): after its trades
+and undo rounds, the stage trades the driver of each pin still over 107.8 ps,
+and the drivers of that driver's inputs, from LVT to SLVT, a cell traded down
+before going back to its own flavour. On run skew-2's layout it took 104 cells
+(71 new SLVT cells and 33 trades undone) and the pins over 107.8 ps at SS from
+142 to 125, with setup at +4.4 ps at SS unchanged (``8_power.log``).
+
+Port register skew
+------------------
+
+The specification holds every port register within 30 ps of the mean clock
+arrival at every corner; A0 is within 20.4 ps. Sign-off's port_skew figure put
+the derivative's at 41.6 ps at SS, 34.8 ps at TT and 32.1 ps at FF
+(signoff-compact-3), under the command's own ASAP7 bar of 47.15 ps, so its
+clocks check passed and the miss went unlisted until after that run. An own
+measurement on power-1's layout (OpenROAD, one corner a session, the midpoint
+of early and late arrival against ``mean_clock_arrival``, the 5,851 registers
+that the functional and scan ports reach) gave the same figures: -34.5 to +41.6
+ps at SS, 110 port registers beyond 30 ps and 406 beyond 25 ps. Traced through
+the tree:
+
+* Early: the port registers of ``u_mem_if`` (``return_data``, ``return_tag``)
+  and ``u_cmd`` (``port_*``) hang under ``clkbuf_6_1__f_clk`` (-34.5 to -21.3
+  ps) and ``clkbuf_7_0__f_clk`` (-29.0 to -16.3 ps), whose subtrees hold port
+  registers alone.
+* Late: in the tracker's gated subtree, ``clkbuf_2_0__f__021551_`` stands at x
+  = 113 um and drives four leaf buffers beside it and four at x = 28 to 33 um,
+  80 um away; the western leaves' registers (the tracker's ``ret_hot_q``,
+  ``issue_hot_q`` and ``epoch_low``) come 28 ps after the eastern ones, +37 to
+  +41.6 ps. Bank 2's leaves under ``clkbuf_3_5__f__021547_`` and
+  ``clkbuf_3_6__f__021547_`` reach +34.9 ps.
+
+So the spread is the tree's own, made on estimated wires and moved by routing,
+and no shift of the whole tree can bring 76 ps into 60. Three attempts, each a
+script on the routed ECO layout that times the clock pins on its extracted
+wires (laypnr, which reads clock arrivals as OpenROAD does):
+
+Attempt 1, not adopted (trial try1): a delay buffer ahead of each subtree whose
+port registers all arrive early, and each late subtree hung one level up,
+past the clock buffer that drives it, each change undone unless its registers
+came within 24 ps and their paths kept 3 ps of setup and hold. The delays moved
+their subtrees by 14 to 18 ps at SS, which took the setup of the return
+registers' paths from +13.3 to -3.3 ps and the hold into ``clkbuf_6_0_0_clk``'s
+registers from +6.6 to -0.6 ps by that session's timer; hanging the tracker's
+western leaves one level up moved them 61 to 64 ps, from +38 to -26 ps. One of
+ten changes was kept.
+
+Attempt 2, not adopted (trials try2 and try3): only the size of each subtree's
+root cell, down for early subtrees and up for late ones, which keeps its nets
+and so is timed on the extracted wires. It brought the early side to -22.7 ps
+at SS, but not the tracker: a larger western leaf buffer takes 11 ps off its
+own registers and adds its input load to the long net that its three siblings
+share, so the worst register moved from 41.4 to 43.0 ps and the change was
+refused. Routing the sized cells' nets again in the crowded centre of the core
+(x 110 to 135 um, y 150 to 175 um) left 100 router violations (try2), and 181
+after the nets in violations were taken up (try3).
+
+Attempt 3, adopted (``flow/port_skew.tcl``, stages ``7_skew1`` and ``7_skew``):
+sizing as in attempt 2, and a late subtree that sizing leaves beyond the
+trigger hung on a nearer clock buffer's net of the same clock gate, which the
+edge reaches sooner, within 25 um; a change is kept where it brings its
+subtree nearer the aim, the port registers as a whole nearer it, and no port
+register further out. Changes start at 27 ps and aim at 25 ps. Hold is then
+mended with a delay cell (``HB1xp67``) at each endpoint that the changes took
+under 8 ps at FF. The stage starts from laypnr's own ECO database and runs
+before the power recovery, which leaves the clock tree as it is:
+
+* Run skew-1 (the stage after the power recovery, on the database that laypnr
+  makes from OpenROAD's DEF): 11 changes, and the router left 74 violations
+  among 20 changed nets in its first call and 10,150 after five; stopped.
+* Trial sk7 (one round on ``7_eco.odb``): the same 11 changes; the router left
+  7 violations, then none. Extracted and measured: -24.4 to +33.4 ps at SS, 15
+  port registers beyond 30 ps, all under ``clkbuf_leaf_7__021551_``, whose
+  sizing the session had foretold at +25.7 ps on an estimated net; and hold at
+  FF -11.8 ps, on scan shift paths from the moved tracker registers to their
+  neighbours (``u_fetch_tracker.pending[245]/SI``). Hence the hold mending and
+  a second round on the first round's extracted wires.
+* Run skew-2 (``make VARIANT=compact skew power THREADS=12`` at the state of
+  commit 6138c7c, 28 min 31 s with the power recovery): round one made the same
+  11 changes (the tracker's western leaves 4 and 6 hung on
+  ``clkbuf_2_1__f__021551_`` 3.3 and 3.9 um away, a bank 2 gate on a
+  neighbouring leaf, eight cells sized) and put 28 delay cells on hold ends;
+  round two hung leaf 7 on the same net, sized two cells and put 11 delay
+  cells; the router ended clean in both. Own measurement on ``7_skew``:
+
+.. list-table:: Port registers against the mean clock arrival (own measurement)
+   :header-rows: 1
+
+   * - Corner
+     - power-1 (before)
+     - skew-2
+   * - SS
+     - -34.5 to +41.6 ps, 110 beyond 30 ps
+     - -24.4 to +27.0 ps, none beyond 30 ps
+   * - TT
+     - -26.7 to +34.8 ps
+     - -21.2 to +22.1 ps
+   * - FF
+     - -22.6 to +32.1 ps
+     - -19.6 to +21.2 ps
+
+The final timing of ``7_skew`` read setup +4.4 ps at SS (+4.8 before, at
+``g_bank[3].u_bank.u_stack.u_macro/wd_in[254]``), hold +9.7 ps at SS and +1.8
+ps at FF in the functional mode (+4.7 before), and +7.5 ps in the shift mode at
+FF. The three worst hold ends are tracker scan paths that were already under
+the mending margin before the stage (``u_fetch_tracker.epoch_high[226]/SI``
++5.75 ps, ``[228]`` +6.56 ps, ``[209]`` +6.73 ps in ``eco_timing``), which the
+rule leaves alone, and which the moved tracker registers took to +1.83, +2.63
+and +2.84 ps: still met, but a weakness of the rule, which should also mend an
+end that a change makes worse when it is already under the margin. The 30 ps target is now a
+goal on sign-off's port_skew figure in ``signoff/chebec_rsu_compact.toml``.
+
+Sign-off's own figure on this layout (signoff-compact-4) is 27.0 ps at SS, 22.1
+ps at TT and 21.2 ps at FF, and the goal passes.

@@ -260,3 +260,40 @@ port registers outside 30 ps at SS (193 of ``u_mem_if.return_data`` up to 41.8
 ps early, 48 of the tracker's hot registers up to 41.9 ps late) and 48 at FF.
 The clock tree stage pulls port registers within 25 ps of the mean on estimated
 wires, and routing the tree moved them out. Nothing has been tried against it.
+
+signoff-compact-4
+-----------------
+
+``make signoff SIGNOFF_REVISIONS=compact SIGNOFF_COMPACT_ARGS=--record
+THREADS=12`` in the working checkout at commit 6138c7c, on the layout of run
+skew-2 (port register skew stages and the power recovery with its slew drivers
+traded up), with ``make check-release-hashes`` (run hashes-4) before it and the
+own target checks beside it. It wrote the derivative's figures to
+``runs/signoff.csv``. It is a record run, not a release run: the checkout was
+not clean and its ``build/`` was not empty.
+
+.. code-block:: text
+
+   SIGNOFF OPEN chebec_rsu_compact (not signed off): 26 passed; open: electrical, goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+* lock: 3 of 3 passed (the checkout has the locked copy beside it).
+* slack: 39 of 39; setup +4.4 ps at SS, hold +1.8 ps at FF (+4.7 ps in
+  signoff-compact-3).
+* clocks: 16 of 16; port registers within 27.0 ps of the mean at SS
+  (``u_fetch_tracker.issue_hot_q[210]``), 22.1 ps at TT and 21.2 ps at FF,
+  against 41.6, 34.8 and 32.1 ps in signoff-compact-3; clock transition 44.7 ps
+  at TT.
+* goals: port_skew_ns 0.027 passes its new goal of 0.030; cell area 15,649.1
+  um2 (goal 14,199) and power 81.906 mW (goal 81.48) fail, as listed in
+  ``signoff/pending``.
+* electrical: 115 pins over 110 ps at SS (132 before), 62 at TT, 47 at FF,
+  worst ``hold136290/A`` 283.1 ps; listed.
+* IR drop 0.76%, routing, DRC and LVS pass.
+
+Own checks on the same layout: floorplan, scan shift and four-state pass;
+cells (SLVT 5.4%, hold buffers 5.92% of 15,649.1 um2), clock tree (``clk`` 387.0
+to 457.8 ps at SS, skew 70.8 ps, transition 66.0 ps; macros 67.5 to 83.7 ps
+ahead at FF) and idle power (11.3%) pass by ``make -k check-cells
+check-clock-tree check-idle-power`` on ``8_power``; utilization fails, as
+before.

@@ -88,7 +88,11 @@ the flow scripts that A0 and B0 share with the compact derivative, last with the
 closing ECO script of commit aaae0c3, and at commit f374460 (run hashes-3, in
 the clean checkout of the derivative's release run signoff-compact-3, 8 min 39 s
 at eight threads), after the derivative's power recovery stage was added to the
-make include. On its bad input, the stand-in
+make include. At commit 6138c7c, after the derivative's port register skew
+stages were added to the make include (no script that A0 or B0 reads changed),
+it passed 8 of 8 on the existing build in ``build/flow`` (run hashes-4, 15 s):
+no stage's inputs had changed, so nothing was rebuilt; a rebuild from an
+empty folder is due in the clean checkout of the derivative's next release run. On its bad input, the stand-in
 flow folder ``tests/cases/release_flow`` with
 ``tests/cases/release_hashes_altered.csv``, it fails with ``7_b0.v differs``.
 
