@@ -146,7 +146,7 @@ check-selftest:
 FINAL_DB ?= $(FLOW_DIR)/6_final.odb
 .PHONY: cell-classes cell-classes-selftest
 cell-classes:
-	@echo "cell-classes: laypnr, log in $(FLOW_DIR)/cell_classes.log"
+	@echo "cell-classes: log in $(FLOW_DIR)/cell_classes.log"
 	@CELL_CLASSES_DB=$(FINAL_DB) CELL_CLASSES_OUT=$(FLOW_DIR)/cell_classes.rpt $(CHECK_SHELL) scripts/cell_classes.tcl \
 	  > $(FLOW_DIR)/cell_classes.log 2>&1 || { grep "^cell_classes:" $(FLOW_DIR)/cell_classes.log || tail -5 $(FLOW_DIR)/cell_classes.log; exit 1; }
 	@cat $(FLOW_DIR)/cell_classes.rpt
