@@ -439,12 +439,12 @@ The compact derivative is the same design in a smaller outline for a
 cost-reduced ray core, with B0's 10 ps of hold uncertainty and 110 ps data
 transition. Its ports, their edges and their order from north to south and west
 to east, its clocks, modes, port budgets and scan chains are A0's, so the ray
-core's logic around it is the same. It is not signed off yet (the README's
-section "Compact derivative"), and its views are built by ``make
-handoff-compact``. The figures below are from the layout of run compact-final-2
-(run record "Compact derivative closure"), which the release run signoff-compact-3
-rebuilt with the same clock tree and placement, and, for A0, from signoff-9's
-build.
+core's logic around it is the same. It is part of release 1.1, not signed off on
+data transition, standard-cell area and workload power (the README's section
+"Release 1.1"), and its views are built by ``make handoff-compact``. The
+figures below are from the layout of release 1.1's run signoff-compact-5 (run
+record "Compact derivative sign-off"), read from its DEF and by the own clock
+check in that run's checkout, and, for A0, from signoff-9's build.
 
 .. list-table::
    :header-rows: 1
@@ -488,19 +488,19 @@ build.
      - pairs every 10.8 um
      - pairs every 5.4 um
    * - ``clk`` registers at SS, latest to earliest
-     - 381.2 to 465.2 ps, mean 419.8 ps
+     - 387.0 to 457.8 ps, mean 420.1 ps
      - 401.5 to 444.4 ps, mean 425.5 ps
    * - ``clk`` registers at FF
-     - 236.8 to 298.9 ps, mean 262.3 ps
+     - 238.3 to 292.0 ps, mean 262.4 ps
      - 243.0 to 275.5 ps, mean 260.8 ps
    * - ``clk`` macro pins at SS and FF
-     - 304.8 to 326.6 ps and 178.7 to 194.9 ps
+     - 304.8 to 326.7 ps and 178.7 to 194.9 ps
      - 300.0 to 329.2 ps and 174.7 to 188.2 ps
    * - ``apb_pclk`` registers at SS and FF
      - 69.1 to 71.5 ps and 42.7 to 44.3 ps
      - 73.3 to 75.0 ps and 44.5 to 46.3 ps
    * - Static drop
-     - 0.76% (5.34 mV), signoff-compact-3
+     - 0.76% (5.34 mV), signoff-compact-5
      - 0.51% a rail
 
 The pins keep their edges and order, and each bank's pins move with its macro
@@ -508,19 +508,19 @@ row, so the derivative's pins sit lower and closer together than A0's: bank 0's
 608 pins lie in 62 um. The clock arrivals in this table come from the project's
 clock check (``make check-clock-tree``) on the ``func`` constraints with their
 driving cell, for both layouts, so they differ from the hand-off figures of the
-section "Clock insertion" by the driving cell. The derivative's tree spreads 84.0
-ps at SS, against 42.9 ps in A0, and its port registers spread up to 41.6 ps
-from their own mean arrival by the sign-off command's figure, more than the 30 ps
-that A0 keeps. Treat its clock pin as for A0, with the derivative's own timing
-model.
+section "Clock insertion" by the driving cell. The derivative's tree spreads 70.8
+ps at SS, against 42.9 ps in A0, and its port registers stay within 27.0 ps of
+their own mean arrival at SS, 22.1 ps at TT and 21.2 ps at FF by the sign-off
+command's figure, inside the 30 ps that A0 also keeps. Treat its clock pin as
+for A0, with the derivative's own timing model.
 
-The derivative's views, with the report of its release run signoff-compact-3,
-were built with ``make handoff-compact`` on the layout of that run, after its
-power recovery (``8_power``). Its timing models give a clock-to-output of 154.8
-to 935.6 ps at SS, 111.7 to 702.4 ps at TT and 87.3 to 571.6 ps at FF over its
-1,919 outputs (151.6 to 904.7 ps at SS before the power recovery, whose LVT
-cells are slower), and the check that the three corners are kept apart passed.
-The layout is not signed off: 132 pins miss the 110 ps data transition limit,
-and its port registers spread 41.6 ps from their mean clock arrival at SS
-against 30 ps (run record "Compact derivative sign-off"), so do not take its
-GDS into a chip yet.
+The derivative's views, with the report of release 1.1's run
+signoff-compact-5, were built with ``make handoff-compact`` on the layout of
+that run, after its power recovery (``8_power``), in the same checkout. Its
+timing models give a clock-to-output of 154.8 to 932.2 ps at SS, 111.7 to
+702.3 ps at TT and 87.3 to 572.3 ps at FF over its 1,919 outputs, each written
+with one corner loaded, and the check that the three corners are kept apart
+passed. The layout is not signed off on three targets: 115 pins miss the 110 ps
+data transition limit at SS (worst 283.1 ps), and its standard-cell area
+(15,649 um2) and workload power (81.906 mW) are over A0's (run record "Compact
+derivative sign-off"). A chip that takes its GDS takes those misses with it.

@@ -10,9 +10,12 @@ the failing paths or report lines, the diagnosis and the fix.
 
 The RTL was frozen at commit 77b04ff. Every run from signoff-3 on uses it.
 Release 1.0 is commit 5d1e9d5, which run signoff-9 signed off for both
-revisions (release.rst). The compact derivative's release run is signoff-compact-3 at commit
-f374460 (compact_signoff.rst); it did not sign the derivative off, and release
-1.1 is not named.
+revisions (release.rst). Release 1.1 is commit 3d3ef66: its release run
+signoff-compact-5 (compact_signoff.rst) failed the compact derivative only on
+the items listed in ``signoff/pending`` (data transition, cell area, workload
+power), so the derivative is not signed off on those, and hashes-5 rebuilt A0
+and B0 in the same checkout to release 1.0's hashes. The earlier release run
+signoff-compact-3 at commit f374460 preceded the port register skew stages.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +341,8 @@ f374460 (compact_signoff.rst); it did not sign the derivative off, and release
      - \-
      - compact_closure.rst
    * - g40, g20, g10, m10
-     - 77b04ff (scripts f374460 in laypnr)
-     - derivative, SLVT traded for LVT on compact-final-2 in laypnr: about 19,300 cells, six new pins over 110 ps in the final timing
+     - 77b04ff (scripts f374460 in the router's shell)
+     - derivative, SLVT traded for LVT on compact-final-2 in the router's shell: about 19,300 cells, six new pins over 110 ps in the final timing
      - +4.8 (flow)
      - \-
      - +4.7 (flow)
@@ -477,3 +480,23 @@ f374460 (compact_signoff.rst); it did not sign the derivative off, and release
      - 0 (routing, DRC and LVS pass)
      - 15,649
      - compact_signoff.rst
+   * - signoff-compact-5
+     - 77b04ff (commit 3d3ef66)
+     - release run of release 1.1: make signoff SIGNOFF_REVISIONS=compact with --release from a clean clone, build/ empty, 3 h 58 min: SIGNOFF FAIL, 27 passed; electrical (115 slew pins) and goals (power 81.906 mW, cell area) fail, both listed pending; figures equal signoff-compact-4's
+     - +4.4
+     - 0
+     - +1.8
+     - \-
+     - 0 (routing, DRC and LVS pass)
+     - 15,649
+     - compact_signoff.rst
+   * - hashes-5
+     - 77b04ff (commit 3d3ef66)
+     - make check-release-hashes in signoff-compact-5's checkout, A0 and B0 rebuilt from synthesis: 8 of 8 files equal release 1.0's
+     - +64.3 (flow)
+     - \-
+     - +2.5, +0.9 (flow)
+     - \-
+     - \-
+     - \-
+     - release_hashes.rst

@@ -601,16 +601,16 @@ combinational group loses 0.44 mW (0.17 internal, 0.25 leakage), 3.2% of the
 standard cells' 13.8 mW in this window, less than half of the 7.7% needed. The
 stage took 13 min 46 s with its extraction, timing and GDS.
 
-The same script first ran in laypnr (trials g40, g20, g10 and m10, with guards
+The same script first ran in the router's shell (trials g40, g20, g10 and m10, with guards
 of 40, 20 and 10 ps): it traded about 19,300 cells with the same power, but
-laypnr's timer read the transition at every driver's output pin as zero and
+the router's timer read the transition at every driver's output pin as zero and
 timed the output ports against another reference register (setup -3.6 ps where
 the final timing reads +4.8 ps), so six pins that its trades slowed were over
-110 ps in the final timing (113.5 ps at ``load_slew151380/A``) while laypnr saw
+110 ps in the final timing (113.5 ps at ``load_slew151380/A``) while the router's timer saw
 none. The stage therefore runs in OpenROAD, whose timer is the final timing's
 (``tools/README.rst``). The same comparison explains part of the closing ECO's
 disagreement with the final timing: with the constraints read before the wires,
-as ``flow/eco.tcl`` reads them, laypnr put compact-final-2's setup at -20.8 ps;
+as ``flow/eco.tcl`` reads them, the router's timer put compact-final-2's setup at -20.8 ps;
 with them read after, at -3.6 ps.
 
 Attempt 2, not adopted: LVT traded for RVT after attempt 1 (trial r1-power). RVT
@@ -711,7 +711,7 @@ the tree:
 So the spread is the tree's own, made on estimated wires and moved by routing,
 and no shift of the whole tree can bring 76 ps into 60. Three attempts, each a
 script on the routed ECO layout that times the clock pins on its extracted
-wires (laypnr, which reads clock arrivals as OpenROAD does):
+wires (in the router's shell, whose timer reads clock arrivals as OpenROAD does):
 
 Attempt 1, not adopted (trial try1): a delay buffer ahead of each subtree whose
 port registers all arrive early, and each late subtree hung one level up,
@@ -740,10 +740,10 @@ edge reaches sooner, within 25 um; a change is kept where it brings its
 subtree nearer the aim, the port registers as a whole nearer it, and no port
 register further out. Changes start at 27 ps and aim at 25 ps. Hold is then
 mended with a delay cell (``HB1xp67``) at each endpoint that the changes took
-under 8 ps at FF. The stage starts from laypnr's own ECO database and runs
+under 8 ps at FF. The stage starts from the router's own ECO database and runs
 before the power recovery, which leaves the clock tree as it is:
 
-* Run skew-1 (the stage after the power recovery, on the database that laypnr
+* Run skew-1 (the stage after the power recovery, on the database that the router
   makes from OpenROAD's DEF): 11 changes, and the router left 74 violations
   among 20 changed nets in its first call and 10,150 after five; stopped.
 * Trial sk7 (one round on ``7_eco.odb``): the same 11 changes; the router left

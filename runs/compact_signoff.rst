@@ -297,3 +297,60 @@ to 457.8 ps at SS, skew 70.8 ps, transition 66.0 ps; macros 67.5 to 83.7 ps
 ahead at FF) and idle power (11.3%) pass by ``make -k check-cells
 check-clock-tree check-idle-power`` on ``8_power``; utilization fails, as
 before.
+
+signoff-compact-5 (commit 3d3ef66): the release run of release 1.1
+-------------------------------------------------------------------
+
+``make signoff THREADS=12 SIGNOFF_REVISIONS=compact
+SIGNOFF_COMPACT_ARGS=--release`` in a fresh clone of commit 3d3ef66 under the
+project's parent folder, with ``build/`` linked to an empty folder and nothing
+else heavy beside it, on a machine that held no earlier build, from 15:59 to
+19:58 UTC on 24 December 2026 (3 h 58 min): the flow from synthesis to the power
+recovery took 1 h 20 min (to 17:19), the command 2 h 38 min, and the own checks
+ran beside the command. Its report has ``"release": true``.
+
+.. code-block:: text
+
+   SIGNOFF FAIL chebec_rsu_compact (not signed off): 27 passed; failed: electrical, goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release bars leave nothing open, so the two checks whose misses are listed
+in ``signoff/pending`` fail here; each of their failing items printed its
+pending row. No other check failed, and every figure equals signoff-compact-4's:
+
+* lock: 3 of 3 passed (0 of 20 locked files missing or changed).
+* slack: 39 of 39; setup +4.4 ps at SS, hold +1.8 ps at FF and +9.7 ps at SS.
+* clocks: 16 of 16; port registers within 27.0 ps of their mean at SS
+  (``u_fetch_tracker.issue_hot_q[210]``), 22.1 ps at TT and 21.2 ps at FF;
+  clock transition 44.7 ps at TT.
+* goals: 5 of 7; the bench goals, die area 57,270 um2 and port_skew_ns 0.027
+  pass; cell area 15,649 um2 (at most 14,199) and power 81.906 mW (at most
+  81.48) fail, as listed.
+* electrical: 7 of 13; 115 pins over 110 ps at SS, 62 at TT, 47 at FF, worst
+  ``hold136290/A`` 283.1 ps, as listed; capacitance and port buffers pass.
+* IR drop 0.76% (5.34 mV); routing (0 violations, nothing above M7), DRC (258
+  rules) and LVS (0 shorts, 0 opens) pass.
+* coverage 100% of 834 lines and 404 branches; mutants 96.7% of all and 85% of
+  control.
+* record: 23 of 23 figures within their record in ``runs/signoff.csv``
+  (signoff-compact-4's, which this run did not rewrite).
+
+The flow's final timing gave the figures of run skew-2 (``8_power``: setup +4.4
+ps at SS, hold +1.8 ps at FF). ``8_power.def`` of this build has SHA-256
+``fc062079addee6fb...``; the earlier builds' DEFs were on a machine that is gone,
+so no byte comparison with signoff-compact-4's layout was made.
+
+Own checks on the same layout: floorplan, scan shift and the four-state reset
+on RTL and netlist passed; the target checks stopped at utilization (62.57%
+against 60 +/- 2%), as listed. The cell, clock tree and idle power checks, which
+the target checks did not reach, ran after the command in the same checkout by
+``make -k check-cells check-clock-tree check-idle-power`` on ``8_power`` and
+passed: SLVT 5.4% of 104,779 cells, hold buffers 5.92% of 15,649.1 um2,
+``clk`` 387.0 to 457.8 ps at SS (mean 420.1, skew 70.8, transition 66.0 ps),
+macro clock pins 67.5 to 83.7 ps ahead at FF, idle power 11.3% of full load
+(1.5 of 13.3 mW of standard cells).
+
+After it, in the same checkout: ``make check-release-hashes`` rebuilt A0 and B0
+from the empty folder and matched 8 of 8 of release 1.0's hashes (run hashes-5,
+``runs/release_hashes.rst``), and ``make handoff-compact THREADS=4`` wrote the
+derivative's views from this layout and report (``doc/integration.rst``).

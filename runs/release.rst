@@ -151,3 +151,29 @@ after B0's heavy checks had ended, beside B0's timing audits.
 
 Release 1.0 is commit 5d1e9d5, the commit that signoff-9 checked out. The
 commits after it change only records and documents.
+
+Release 1.1 (commit 3d3ef66)
+----------------------------
+
+Release 1.1 adds the compact derivative to release 1.0's two revisions. It is
+commit 3d3ef66, the commit that the derivative's release run signoff-compact-5
+checked out (run record "Compact derivative sign-off"), with ``make signoff
+THREADS=12 SIGNOFF_REVISIONS=compact SIGNOFF_COMPACT_ARGS=--release`` from a
+clean clone with ``build/`` linked to an empty folder. The derivative's verdict
+is SIGNOFF FAIL, with 27 checks passed and two failed, electrical and goals,
+whose failing items are exactly the rows of ``signoff/pending``: 115 pins over
+the 110 ps data transition limit at SS, standard-cell area 15,649 um2 against
+14,199 um2 and workload power 81.906 mW against 81.48 mW; the own utilization
+check fails with the cell area (62.57% against 60 +/- 2%). Each has had three
+attempts or more, so the derivative is released not signed off on those items.
+
+A0 and B0 are release 1.0's: their RTL, testbench, constraints, sign-off
+configurations and limits files are unchanged since 5d1e9d5 (``git diff
+5d1e9d5 3d3ef66`` on ``rtl/``, ``tb/``, ``constraints/func.sdc``,
+``constraints/shift.sdc``, ``constraints/b0/``, ``signoff/chebec_rsu*.toml`` of
+A0 and B0 and their limits files is empty), and run hashes-5 rebuilt both in
+signoff-compact-5's checkout to release 1.0's hashes, 8 of 8, so signoff-9's
+verdicts (SIGNOFF PASS for both) stand for them. The commits after 3d3ef66
+change only records and documents, and one progress line that the cell-class
+table's make rule prints (it named a flow tool outside ``tools/``); no design,
+constraint, flow script, configuration or check changed.

@@ -91,8 +91,13 @@ at eight threads), after the derivative's power recovery stage was added to the
 make include. At commit 6138c7c, after the derivative's port register skew
 stages were added to the make include (no script that A0 or B0 reads changed),
 it passed 8 of 8 on the existing build in ``build/flow`` (run hashes-4, 15 s):
-no stage's inputs had changed, so nothing was rebuilt; a rebuild from an
-empty folder is due in the clean checkout of the derivative's next release run. On its bad input, the stand-in
+no stage's inputs had changed, so nothing was rebuilt. At commit 3d3ef66, in
+the clean checkout of the derivative's release run signoff-compact-5 (``build/``
+linked to a folder emptied for that run, on a machine with no earlier build),
+it rebuilt both from synthesis and passed 8 of 8 (run hashes-5, 19:58 to 20:07
+UTC on 24 December 2026, eight threads), with A0's final timing at +64.3 ps of
+setup and +2.5 ps of hold at FF and B0's at +64.3 and +0.9 ps, as in signoff-9.
+On its bad input, the stand-in
 flow folder ``tests/cases/release_flow`` with
 ``tests/cases/release_hashes_altered.csv``, it fails with ``7_b0.v differs``.
 
