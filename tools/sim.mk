@@ -61,3 +61,66 @@ power-activity:
 	    || { echo "power: the $$window run stopped at '$$stop', before its window ended"; exit 1; }; \
 	  test -s $(POWER_DIR)/$$window.saif || { echo "power: no activity for the $$window window"; exit 1; }; \
 	done
+
+# Restore rate under traversal traffic at RESTORE_OUTSTANDING = 4 and 2. The
+# sign-off bench may not override the design's parameters, so only this target
+# builds the bench at another size.
+RATE_DIR = $(CHECK_DIR)/restore_rate
+RATE_OUTSTANDING ?= 4 2
+
+.PHONY: bench-restore-rate
+
+bench-restore-rate:
+	@mkdir -p $(RATE_DIR)
+	@failed=0; \
+	for n in $(RATE_OUTSTANDING); do \
+	  log=$(RATE_DIR)/outstanding_$$n.log; \
+	  echo "bench-restore-rate: RESTORE_OUTSTANDING = $$n, log in $$log"; \
+	  poppy sim $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) --top chebec_rsu_tb --seed 1 --timescale 1ns/1ps \
+	    +define+BENCH_RESTORE_OUTSTANDING=$$n +test=restore_rate +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  grep -E "^FIGURE restore_rate|^BENCH" $$log; \
+	  rate=$$(sed -n 's/^FIGURE restore_rate_cycles_per_ray \([0-9.]*\)$$/\1/p' $$log); \
+	  if ! grep -q "^FIGURE restore_rate_outstanding $$n$$" $$log || [ -z "$$rate" ]; then \
+	    echo "bench-restore-rate: no figure lines at RESTORE_OUTSTANDING = $$n"; failed=1; \
+	  elif [ $$status -ne 0 ] || ! grep -q "^BENCH PASS" $$log || grep -q "BENCH FAIL" $$log \
+	    || ! awk -v rate=$$rate -v n=$$n 'BEGIN { exit !(rate <= 12 / n) }'; then \
+	    echo "bench-restore-rate: FAIL at RESTORE_OUTSTANDING = $$n"; failed=1; \
+	  else \
+	    echo "bench-restore-rate: pass at RESTORE_OUTSTANDING = $$n, $$rate cycles a ray against $$((12 / n))"; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Configuration crossings across a reset of one side. HANDSHAKE_DUT_FILES may
+# name another copy of the RTL. The selftest forces high the copies of each
+# reset that hold the other side's receiving half, which restores receivers
+# that take data from a request raised before the sender's reset.
+HANDSHAKE_DIR = $(CHECK_DIR)/handshake
+HANDSHAKE_DUT_FILES ?= $(RTL_FILES) $(SIM_MODELS)
+HANDSHAKE_DEFINES ?=
+HANDSHAKE_SELFTEST_DIR = $(CHECK_DIR)/selftest/handshake
+
+.PHONY: check-handshake check-handshake-selftest
+
+check-handshake:
+	@mkdir -p $(HANDSHAKE_DIR)
+	@rm -f $(HANDSHAKE_DIR)/status
+	@echo "handshake: log in $(HANDSHAKE_DIR)/handshake.log"
+	@{ timeout 600 poppy sim $(HANDSHAKE_DUT_FILES) tests/handshake_tb.sv --top handshake_tb --seed 1 \
+	    $(HANDSHAKE_DEFINES); echo $$? > $(HANDSHAKE_DIR)/status; } 2>&1 \
+	  | tee $(HANDSHAKE_DIR)/handshake.log | grep --line-buffered -E "^(handshake|HANDSHAKE)"; \
+	  [ "$$(cat $(HANDSHAKE_DIR)/status 2>/dev/null)" = 0 ] && grep -q "^HANDSHAKE PASS" $(HANDSHAKE_DIR)/handshake.log
+
+check-handshake-selftest:
+	@mkdir -p $(HANDSHAKE_SELFTEST_DIR)
+	@echo "selftest: handshake with the receiving halves' reset copies forced high"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-handshake CHECK_DIR=$(HANDSHAKE_SELFTEST_DIR) \
+	  HANDSHAKE_DEFINES=-DHANDSHAKE_FORCE_RESET_COPIES > $(HANDSHAKE_SELFTEST_DIR)/make.log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "selftest: handshake passed a bad input"; exit 1; fi; \
+	  if ! grep -q "reset are forced high" $(HANDSHAKE_SELFTEST_DIR)/make.log \
+	    || ! grep -qE "^handshake: [^:]+: [0-9]+ placements, .* [1-9][0-9]* violations in" \
+	      $(HANDSHAKE_SELFTEST_DIR)/make.log; then \
+	    echo "selftest: handshake failed without a capture close to a change"; \
+	    tail -5 $(HANDSHAKE_SELFTEST_DIR)/make.log; exit 1; fi; \
+	  echo "selftest: handshake failed as expected"
