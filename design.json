@@ -74,6 +74,7 @@
       "+test=reset_apb",
       "+test=apb",
       "+test=restore_only",
+      "+test=restore_rate",
       "+test=address"
     ]
   },

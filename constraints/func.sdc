@@ -88,8 +88,8 @@ set_output_delay {*}$config -max 2500 [get_ports "scan_out\[$config_chain\]"]
 set_output_delay {*}$config -min 0 [get_ports "scan_out\[$config_chain\]"]
 
 # Resets
-# rst_n asserts asynchronously and reaches only its synchronizer and the ready gates behind it:
-# bound it to one core period, since release is resynchronized.
+# rst_n asserts asynchronously and reaches only its two synchronizers and the ready and take gates
+# behind them: bound it to one core period, since release is resynchronized.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
 # apb_presetn likewise, bounded to one APB period.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_presetn]

@@ -124,9 +124,14 @@ it. Bench runs are named as in the specification section "Verification".
      - Second review: a core reset alone cleared the status data that the APB
        side was capturing, which then took mixed or metastable bits.
      - blocks sign-off
-     - Held data registers are not reset, and a side leaving reset waits for
-       the other side's handshake to be idle before new data.
-     - ``reset_core``, ``reset_apb``, sign-off's crossing check
+     - Held data registers are not reset. The receiving half of each
+       handshake is also reset by a copy of the sending side's reset in its own
+       clock, resets to busy and passes one round before it takes again, and a
+       sender leaving reset runs one round with its held data as it stood, so
+       no request from before a reset is taken while held data is reloaded.
+     - ``reset_core``, ``reset_apb``, the own check ``make check-handshake``
+       (short resets of each side swept across a round, at two clock
+       ratios), sign-off's crossing check
    * - S5
      - Second review: at 5 or 6 restores outstanding the rate of ``N`` rays
        per 12 cycles needs more than one line a cycle, which no port carries.

@@ -147,10 +147,11 @@ module chebec_rsu
   // cycle in which a new command can take the freed context: the reads leave in
   // cycles 2 to 4, reach the pins two cycles later, return 12 cycles after that,
   // pass the return register, are written back and free the context, and the
-  // next command needs two more cycles to be accepted and dispatched. One ray
-  // every 12 / N cycles then needs ceil(21 N / 12) contexts, which is 4, 6 and 7
-  // for N = 2, 3 and 4.
-  localparam int RESTORE_CONTEXTS = (21 * RESTORE_OUTSTANDING + 11) / 12;
+  // next command needs two more cycles to be accepted and dispatched. The bank
+  // grants the second cycle of a push or pop ahead of a write-back, so the stay
+  // is sized at 22 cycles. One ray every 12 / N cycles then needs
+  // ceil(22 N / 12) contexts, which is 4, 6 and 8 for N = 2, 3 and 4.
+  localparam int RESTORE_CONTEXTS = (22 * RESTORE_OUTSTANDING + 11) / 12;
 
   // Request and return register stages of the read path
   localparam int READ_STAGES = 3;
@@ -178,6 +179,27 @@ module chebec_rsu
     .rst_n_in  (apb_presetn),
     .scan_mode (scan_mode),
     .rst_n_out (apb_rst_n_sync)
+  );
+
+  // Each reset in the other clock domain
+  // The receiving half of each configuration handshake is held in reset with
+  // the sending side, so that it captures nothing from a request raised before
+  // that reset while the sender reloads its held data.
+  logic                      rst_n_apb_sync;
+  logic                      apb_rst_n_core_sync;
+
+  rsu_reset_sync u_reset_apb_sync (
+    .clk       (apb_pclk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (rst_n_apb_sync)
+  );
+
+  rsu_reset_sync u_apb_reset_core_sync (
+    .clk       (clk),
+    .rst_n_in  (apb_presetn),
+    .scan_mode (scan_mode),
+    .rst_n_out (apb_rst_n_core_sync)
   );
 
   // Scan chains are stitched after synthesis
@@ -619,6 +641,8 @@ module chebec_rsu
     .count_fetch_drop  (fetch_drop),
     .apb_pclk          (apb_pclk),
     .apb_rst_n         (apb_rst_n_sync),
+    .apb_rst_n_core    (apb_rst_n_core_sync),
+    .rst_n_apb         (rst_n_apb_sync),
     .apb_psel          (apb_psel),
     .apb_penable       (apb_penable),
     .apb_pwrite        (apb_pwrite),

@@ -16,6 +16,8 @@ module rsu_apb_regs
   // APB side
   input  logic                      apb_pclk,
   input  logic                      apb_rst_n,
+  input  logic                      apb_rst_n_core,
+  input  logic                      rst_n_apb,
   input  logic                      apb_psel,
   input  logic                      apb_penable,
   input  logic                      apb_pwrite,
@@ -44,7 +46,11 @@ module rsu_apb_regs
   logic                      ctrl_ack;
   logic                      ctrl_ack_synced;
   logic                      ctrl_send_armed;
+  logic                      ctrl_low_seen;
+  logic                      ctrl_passed;
   logic                      ctrl_take_armed;
+  logic                      ctrl_receive_rst_n;
+  logic                      ctrl_take;
 
   // Counter crossing, core to APB
   logic [STATUS_W-1:0]       status_held;
@@ -54,11 +60,16 @@ module rsu_apb_regs
   logic                      status_ack;
   logic                      status_ack_synced;
   logic                      status_send_armed;
+  logic                      status_low_seen;
+  logic                      status_passed;
   logic                      status_take_armed;
+  logic                      status_receive_rst_n;
+  logic                      status_take;
 
   // APB access
   logic                      pready_q;
   logic                      setup;
+  logic                      wait_state;
   logic                      write_access;
   logic                      known_address;
   logic [31:0]               read_value;
@@ -92,8 +103,10 @@ module rsu_apb_regs
   end
 
   // Send CTRL from the APB side
-  // After its own reset a side waits until it sees the other side's handshake
-  // signal low, because a transfer cut by that reset may still be in flight.
+  // After its own reset the sender runs one round with ctrl_held as it stood,
+  // and loads it only from the second round on. The receiving half, which is
+  // reset with this side, passes that round without taking it, so ctrl_held
+  // stays still until nothing raised before the reset can still be taken.
   rsu_sync #(.WIDTH(1)) u_ctrl_ack_sync (
     .clk   (apb_pclk),
     .rst_n (apb_rst_n),
@@ -106,12 +119,10 @@ module rsu_apb_regs
       ctrl_send_armed <= 1'b0;
       ctrl_request <= 1'b0;
     end else begin
-      if (!ctrl_ack_synced) begin
-        ctrl_send_armed <= 1'b1;
-      end
       if (ctrl_request && ctrl_ack_synced) begin
         ctrl_request <= 1'b0;
-      end else if (!ctrl_request && !ctrl_ack_synced && ctrl_send_armed) begin
+        ctrl_send_armed <= 1'b1;
+      end else if (!ctrl_request && !ctrl_ack_synced) begin
         ctrl_request <= 1'b1;
       end
     end
@@ -124,34 +135,55 @@ module rsu_apb_regs
   end
 
   // Take CTRL on the core side
-  // A request seen before the first idle phase is acknowledged without taking
-  // its data, which may be changing.
-  rsu_sync #(.WIDTH(1)) u_ctrl_request_sync (
+  // The receiving half is reset by the APB reset as well as its own, with its
+  // request synchronizer and acknowledge at busy. After a reset it acknowledges
+  // without taking until its synchronizer has shown the request low, then high
+  // and low again, so it takes neither a request from before the reset nor the
+  // sender's first round after it. The CTRL copy keeps its value through an APB
+  // reset.
+  assign ctrl_receive_rst_n = local_rst_n & apb_rst_n_core;
+  assign ctrl_take = ctrl_request_synced & !ctrl_ack & ctrl_take_armed;
+
+  rsu_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_ctrl_request_sync (
     .clk   (clk),
-    .rst_n (local_rst_n),
+    .rst_n (ctrl_receive_rst_n),
     .d     (ctrl_request),
     .q     (ctrl_request_synced)
   );
 
   always_ff @(posedge clk) begin
-    if (!local_rst_n) begin
+    if (!ctrl_receive_rst_n) begin
+      ctrl_low_seen <= 1'b0;
+      ctrl_passed <= 1'b0;
       ctrl_take_armed <= 1'b0;
-      ctrl_ack <= 1'b0;
-      save_enable <= 1'b1;
-      restore_enable <= 1'b1;
+      ctrl_ack <= 1'b1;
     end else begin
       if (!ctrl_request_synced) begin
+        ctrl_low_seen <= 1'b1;
+      end
+      if (ctrl_low_seen && ctrl_request_synced) begin
+        ctrl_passed <= 1'b1;
+      end
+      if (ctrl_passed && !ctrl_request_synced) begin
         ctrl_take_armed <= 1'b1;
       end
       ctrl_ack <= ctrl_request_synced;
-      if (ctrl_request_synced && !ctrl_ack && ctrl_take_armed) begin
-        save_enable <= ctrl_held[0];
-        restore_enable <= ctrl_held[1];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      save_enable <= 1'b1;
+      restore_enable <= 1'b1;
+    end else if (ctrl_take) begin
+      save_enable <= ctrl_held[0];
+      restore_enable <= ctrl_held[1];
     end
   end
 
   // Send the counters from the core side
+  // As for CTRL, the first round after a core reset carries status_held as it
+  // stood.
   rsu_sync #(.WIDTH(1)) u_status_ack_sync (
     .clk   (clk),
     .rst_n (local_rst_n),
@@ -164,12 +196,10 @@ module rsu_apb_regs
       status_send_armed <= 1'b0;
       status_request <= 1'b0;
     end else begin
-      if (!status_ack_synced) begin
-        status_send_armed <= 1'b1;
-      end
       if (status_request && status_ack_synced) begin
         status_request <= 1'b0;
-      end else if (!status_request && !status_ack_synced && status_send_armed) begin
+        status_send_armed <= 1'b1;
+      end else if (!status_request && !status_ack_synced) begin
         status_request <= 1'b1;
       end
     end
@@ -182,26 +212,44 @@ module rsu_apb_regs
   end
 
   // Take the counters on the APB side
-  rsu_sync #(.WIDTH(1)) u_status_request_sync (
+  // The receiving half is reset by the core reset as well as its own and passes
+  // one round after it, as on the core side. The snapshot keeps its value
+  // through a core reset.
+  assign status_receive_rst_n = apb_rst_n & rst_n_apb;
+  assign status_take = status_request_synced & !status_ack & status_take_armed;
+
+  rsu_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_status_request_sync (
     .clk   (apb_pclk),
-    .rst_n (apb_rst_n),
+    .rst_n (status_receive_rst_n),
     .d     (status_request),
     .q     (status_request_synced)
   );
 
   always_ff @(posedge apb_pclk) begin
-    if (!apb_rst_n) begin
+    if (!status_receive_rst_n) begin
+      status_low_seen <= 1'b0;
+      status_passed <= 1'b0;
       status_take_armed <= 1'b0;
-      status_ack <= 1'b0;
-      status <= '0;
+      status_ack <= 1'b1;
     end else begin
       if (!status_request_synced) begin
+        status_low_seen <= 1'b1;
+      end
+      if (status_low_seen && status_request_synced) begin
+        status_passed <= 1'b1;
+      end
+      if (status_passed && !status_request_synced) begin
         status_take_armed <= 1'b1;
       end
       status_ack <= status_request_synced;
-      if (status_request_synced && !status_ack && status_take_armed) begin
-        status <= status_held;
-      end
+    end
+  end
+
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_rst_n) begin
+      status <= '0;
+    end else if (status_take) begin
+      status <= status_held;
     end
   end
 
@@ -222,13 +270,19 @@ module rsu_apb_regs
     endcase
   end
 
+  // Load the response in the setup phase and in every wait state
+  // The load comes ahead of the reset, because a setup phase may end at the
+  // edge that releases the APB reset, and an access phase held by the reset
+  // then completes at the next edge.
+  assign wait_state = apb_psel & apb_penable & !apb_pready;
+
   always_ff @(posedge apb_pclk) begin
-    if (!apb_rst_n) begin
-      apb_prdata <= '0;
-      apb_pslverr <= 1'b0;
-    end else if (setup) begin
+    if (setup || wait_state) begin
       apb_prdata <= apb_pwrite ? '0 : read_value;
       apb_pslverr <= !known_address;
+    end else if (!apb_rst_n) begin
+      apb_prdata <= '0;
+      apb_pslverr <= 1'b0;
     end
   end
 

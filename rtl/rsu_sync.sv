@@ -1,7 +1,8 @@
 // Two-flop synchronizer
 
 module rsu_sync #(
-  parameter int WIDTH = 1
+  parameter int   WIDTH       = 1,
+  parameter logic RESET_VALUE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,8 +14,8 @@ module rsu_sync #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      meta <= '0;
-      q <= '0;
+      meta <= {WIDTH{RESET_VALUE}};
+      q <= {WIDTH{RESET_VALUE}};
     end else begin
       meta <= d;
       q <= meta;

@@ -49,7 +49,7 @@ ORIENT_NAME = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R270", "W":
 
 CLOCK_CHAIN_LENGTH = 800
 CHAIN_TOLERANCE = 0.15
-RESET_SYNC_FLOPS = 4
+RESET_SYNC_FLOPS = 8
 
 # Synchronizer wrappers are instances named u_*sync; reset synchronizers are not
 # crossings of data and stay off the chains.

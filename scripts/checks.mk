@@ -140,6 +140,7 @@ check-selftest:
 	$(call expect_fail,floorplan_tracker_plan,python3 scripts/check_floorplan.py --def $(CASES)/compact_floorplan_bad.def --only tracker,run this section with --plan compact)
 	$(call expect_fail,release_hashes,python3 scripts/check_release_hashes.py --flow $(CASES)/release_flow --record $(CASES)/release_hashes_altered.csv,7_b0.v differs)
 	@$(MAKE) --no-print-directory cell-classes-selftest CHECK_DIR=$(CHECK_DIR)
+	@$(MAKE) --no-print-directory check-handshake-selftest CHECK_DIR=$(CHECK_DIR)
 	@echo "selftest: every check failed on its bad input"
 
 # Standard cells of the final layout by class, as a table in the flow folder

@@ -49,24 +49,24 @@ reason = "the four-phase handshake bits of the CTRL and status crossings, each t
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.ctrl_held"]
-reason = "CTRL is held stable while its request is high and is taken in clk only after the synchronized request rises"
+reason = "CTRL is held stable while its request is high and is taken in clk only after the synchronized request rises; the taking half is also reset by a copy of the APB reset in clk and passes one round after any reset, and after an APB reset the first round carries ctrl_held unchanged, so no request from before a reset is taken while ctrl_held reloads"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.status_held"]
-reason = "the counter snapshot is held stable while its request is high and is taken in apb_pclk only after the synchronized request rises"
+reason = "the counter snapshot is held stable while its request is high and is taken in apb_pclk only after the synchronized request rises; the taking half is also reset by a copy of the core reset in apb_pclk and passes one round after any reset, and after a core reset the first round carries status_held unchanged, so no request from before a reset is taken while status_held reloads"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through its two-flop synchronizer"
+reason = "the core reset asserts asynchronously and is released through a two-flop synchronizer in each clock domain"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_presetn"]
 modes = ["func"]
-reason = "the APB reset asserts asynchronously and is released through its two-flop synchronizer"
+reason = "the APB reset asserts asynchronously and is released through a two-flop synchronizer in each clock domain"
 
 # Port registers within 30 ps of the mean clock arrival, as the specification's targets hold at every
 # corner. Sign-off's own bar for ASAP7 is 5% of the period, so the target is given here as a goal on
