@@ -17,7 +17,9 @@ A valid/ready transfer happens at an edge where both valid and ready are high. A
 sender that raises valid keeps valid high and the payload unchanged until the
 transfer. The unit never makes a valid output depend on the matching ready input.
 Responses marked *valid only* have no ready: the receiver must take them in the
-cycle in which they are shown.
+cycle in which they are shown. Every request is answered and every command
+completes while ``CTRL`` enables both kinds, ``mem_req_ready`` is high and every read
+is returned.
 
 Every output is driven by a flip-flop. The exception is each ready output, which is
 the AND of a flip-flop and the output of its domain's reset synchronizer, so that it
@@ -26,7 +28,7 @@ falls as soon as the domain's reset is asserted.
 Between responses, each response output keeps the value of its last response. After
 a reset of its own domain, each push/pop response, fetch, completion and APB read
 data output is 0 until its first response. The word read data is undefined until the
-first read response of its bank.
+first read response of its bank. An APB write drives ``apb_prdata`` to 0.
 
 Cycle numbers count edges. Cycle k is the cycle that ends with edge Ek. A request
 accepted at edge E0 is therefore in its port register in cycle 1, and a response "in
@@ -95,10 +97,13 @@ count ``s`` (0 to 255) in flip-flops of its bank. The flops, not the state macro
 hold these values for a live slot. The ring holds the top ``c`` entries of the ray's
 stack: the oldest at position ``h``, the newest at position ``(h + c - 1) mod 8``.
 The ``s`` entries below them are in memory, entry ``i`` at byte address
-``stack_base + 4i``. The depth of the ray is ``s + c``, at most 263.
+``stack_base + 4i``, least significant byte first. The depth of the ray is
+``s + c``, at most 263.
 
 Reading the state word through the word port returns ``s``, ``h`` and ``c`` from the
-flops in bits 112:105, 115:113 and 119:116, as they stood when the macro was read.
+flops in bits 112:105, 115:113 and 119:116. They include every push or pop of the
+slot whose response came before the read was accepted, and none accepted after the
+read's response. The order against the pushes and pops in between is free.
 Writing the state word stores those bits in the macro but leaves the flops unchanged.
 
 A core reset clears ``h``, ``c`` and ``s`` of every slot. The macros keep their
@@ -262,9 +267,11 @@ because neither a save nor a word-port write of the state word changes the
 counters.
 
 The macros have no write mask, so a push reads and writes the stack row in two
-consecutive cycles. The bank keeps the last stack row that it wrote in a forwarding
-register, so pushes and pops on one slot back to back run at one a cycle, and on
-different slots at one every two cycles.
+consecutive cycles. A push or pop with status OK or EVICT uses the stack row, and
+the bank keeps the row of the last one in a forwarding register, so pushes and pops
+on one slot back to back run at one a cycle, and on different slots at one every
+two cycles. One whose row is not in the forwarding register takes two cycles, and a
+request accepted behind it holds ready low for one cycle.
 
 Fetch-order tracker
 -------------------
@@ -451,9 +458,10 @@ row is in the bank's forwarding register, the register is cleared.
 
 All reads of a restore are sent back to back as port cycles allow, and none waits
 for another's data. Reads are counted in lines. With RESTORE_OUTSTANDING = N (2 to
-4), up to 3N lines are outstanding at the memory port, which with a 12-cycle read
-latency restores three-read rays at one every ``12 / N`` cycles. The specification
-derives the line credits and the number of restore contexts.
+4), up to 3N + 3 lines (the line credits) are outstanding at the memory port. With
+a 12-cycle read latency, three-read rays are then restored at one every ``12 / N``
+cycles. The specification derives the line credits and the number of restore
+contexts.
 
 The scheduler must not send a restore with ``cmd_depth`` above 263, and a ray's
 stack must not cross the top of the 40-bit address space.
@@ -471,11 +479,13 @@ Command rules
   wait too.
 * A save accepted for a bank while SAVE_EN is clear stalls that bank. Its push/pop
   ready stays low, and its word requests accepted after the save wait, until
-  SAVE_EN is set again and the save's snapshot is taken. Set SAVE_EN again without
-  waiting for traversal on that bank to drain, because it cannot drain first.
+  SAVE_EN is set again and the save's snapshot is taken. Restores to the bank's
+  other rows go on. Set SAVE_EN again without waiting for traversal on that bank
+  to drain, because it cannot drain first.
 * The traversal pipeline must not access a slot between its restore command and
   ``cmd_restore_done_valid``. Such an access is ordered freely against the restore's
-  write.
+  write. An access accepted at the edge that takes ``cmd_restore_done_valid`` sees
+  the restored slot.
 * A restore's record line and stack lines may be rewritten only after its
   ``cmd_restore_done_valid``, since its reads can be sent after a later save's
   writes.
@@ -564,7 +574,7 @@ is not in the table, which reads as 0 and ignores writes.
      - CTRL
      - RW
      - 0x3
-     - bit 0 SAVE_EN, bit 1 RESTORE_EN
+     - bit 0 SAVE_EN, bit 1 RESTORE_EN, bits 31:2 read 0 and ignore writes
    * - 0x008
      - DROPS
      - RO
@@ -585,7 +595,11 @@ is not in the table, which reads as 0 and ignores writes.
 CTRL crosses to ``clk``, and the counters cross to ``apb_pclk``, by four-phase
 request and acknowledge handshakes that run continuously, each carrying held data.
 A CTRL write takes effect in the core within 16 ``apb_pclk`` cycles. A counter read
-shows a snapshot at most 16 ``apb_pclk`` cycles old.
+shows a snapshot at most 16 ``apb_pclk`` cycles old. After ``apb_presetn`` alone the
+counters read 0 until the first snapshot taken after the release. The figure of 16 cycles,
+here and under "Resets and modes", holds at the rated clocks (943 ps and
+5 ns). At other clocks it is two handshake rounds, each of four phases of up to
+three cycles of the phase's receiving clock.
 
 Resets and modes
 ----------------
@@ -598,14 +612,20 @@ asserted.
 
 * ``rst_n`` alone clears the slots' counters, the tracker, all commands and reads in
   progress, and the counters. The APB registers keep their values. The core's copy
-  of CTRL returns to 0x3 and takes the APB value with the next completed handshake.
+  of CTRL returns to 0x3 and takes the APB value with the next completed handshake,
+  within 16 ``apb_pclk`` cycles after the release.
   The traversal pipeline and the crossbar port are reset with the unit, so no
   transfer from before the reset arrives after it.
 * ``apb_presetn`` alone returns the APB registers to their reset values. The core
-  keeps running, and takes CTRL = 0x3 with the next completed handshake.
-* The held data registers of both crossings are not reset. After a reset of one
-  side, that side starts no new transfer until it sees the other side's handshake
-  signal idle, so the other side never captures data that is changing.
+  keeps running, and takes CTRL = 0x3 with the next completed handshake, within 16
+  ``apb_pclk`` cycles after the release.
+* ``apb_pclk`` may stop, and ``apb_presetn`` may stay asserted, while the core runs.
+  The core keeps its CTRL copy, and the counters catch up when the APB side runs
+  again.
+* The held data registers of both crossings are not reset. A reset of one side
+  also resets the other side's receiving half, which passes one round after the
+  release without taking it, and the reset side's first round carries its held
+  data unchanged, so the other side never captures data that is changing.
 
 The ``clk`` ports can first transfer at the fifth rising edge of ``clk`` after
 ``rst_n`` rises, which is the third after the synchronizer releases: the core

@@ -123,18 +123,18 @@ in this priority:
 4. restore write-backs,
 5. all other traversal requests.
 
-The bank stores the claimed row at the save's accepting edge, and from the next
-cycle until the save read it holds everything but the first two classes. An older
-request on another row runs in that window only when it stands at the head of a
-port whose skid register holds an older request on the saved row, because each
-port is served in order. A push
-reads and writes its stack row in two consecutive cycles as a locked pair, and the
-ring flops change with the write. The push/pop port register holds the row both as
-a number and one-hot (64 flops a bank), decoded as the request is registered, so
-that the ring flops' 64-row select is an AND-OR. The bank keeps the last stack row
-that it wrote in a forwarding register, so a push or pop on the same slot in the
-next cycle reads the register instead of the macro. A restore write-back to a row
-that the forwarding register holds clears the register.
+The bank stores the claimed row at the save's accepting edge. It holds everything
+but the first two classes in the next cycle, and from the cycle after the save's
+dispatch until the save read. An older request on another row runs in those cycles
+only when it stands at the head of a port whose skid register holds an older
+request on the saved row, because each port is served in order. A push reads and
+writes its stack row in two consecutive cycles as a locked pair, and the ring flops
+change with the write. The push/pop port register holds the row both as a number
+and one-hot (64 flops a bank), decoded as the request is registered, so that the
+ring flops' 64-row select is an AND-OR. The bank keeps the stack row of its last
+OK or EVICT push or pop in a forwarding register, so a push or pop on the same
+slot in the next cycle reads the register instead of the macro. A restore
+write-back to a row that the forwarding register holds clears the register.
 
 A save samples the stack row, the ray and state rows and the slot's counters in
 one cycle. The bank counts the saves claimed at each accepting edge, and every
@@ -219,9 +219,10 @@ ray dispatched in cycle 1, the reads enter the read queue in cycles 2 to 4 and
 reach the pins two cycles later. The last line returns at E18, is in the return
 register in cycle 19, and the rows are written in cycle 20, which frees the
 context. A waiting command then sees ``cmd_ready`` in cycle 21 and is dispatched
-into the freed context in cycle 22. That is 21 cycles a ray, so one ray every
-``12 / N`` cycles needs ``ceil(21N / 12)`` contexts, written ``(21N + 11) / 12``
-in the RTL:
+into the freed context in cycle 22. That is 21 cycles a ray. The bank grants the
+second cycle of a push or pop ahead of a write-back, so a write-back can wait a
+cycle, and the stay is sized at 22 cycles. One ray every ``12 / N`` cycles then
+needs ``ceil(22N / 12)`` contexts, written ``(22N + 11) / 12`` in the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -241,17 +242,23 @@ in the RTL:
    * - 4
      - 3
      - 15
-     - 7
+     - 8
 
 The restore unit has one write-back register, which drives the write-back inputs
 of all four banks with a one-hot request. When it is free or its write is granted,
 it takes the lowest-numbered context whose lines are all in. At most one restore
 is therefore written back, and completes, in a cycle, so one completion port
 serves. A write-back waits in the register while its bank finishes a push or pop
-or holds a save that has not been read, which lowers the rate only while saves
-run. The 5-bit read tag is the context index in bits 4:2 and the line in bits 1:0
-(0 the record line, 1 and 2 the stack lines), so up to eight contexts fit. A read
-counts as outstanding only once the port has taken it.
+or holds a save (section "Banks and macros"). Both kinds of wait lower the rate.
+With the push/pop and word traffic of the bench's ``restore_rate`` run on the
+other rows of every bank, the rate is 3.000 cycles a ray at ``N`` = 4, where the
+context count absorbs the waits, and 5.381 at ``N`` = 2, within the figure of 6.
+Saves lower it further while they run. The bank does not hold a save that waits in the command port register
+after its first cycle, so a restore to another row of the bank completes while
+SAVE_EN, or a save or restore still running on the saved slot, keeps the save
+there. The 5-bit read tag is the context index in bits 4:2 and the line in bits
+1:0 (0 the record line, 1 and 2 the stack lines), so up to eight contexts fit. A
+read counts as outstanding only once the port has taken it.
 
 A restore's record and stack lines may not be rewritten until its completion,
 because its reads can leave after a later save's writes (interface section
@@ -391,10 +398,30 @@ of the four phases of a round takes up to three cycles of the receiving clock, s
 a round takes about 8 ``apb_pclk`` cycles and a counter snapshot is at most two
 rounds old.
 
-The held data registers of both crossings are not reset. A domain that leaves
-reset holds its request low and loads no held data until it has seen the other
-side's acknowledge low through its synchronizer. The receiving side needs no such
-wait, because the sender keeps its held data still while its request is high.
+The held data registers of both crossings are not reset, and a receiver must
+never take held data from a request raised before the sender's reset while the
+sender reloads it. Three rules ensure this:
+
+* The receiving half of each crossing (its request synchronizer, acknowledge and
+  take flags) is reset by the sender's reset as well as its own, through a copy
+  of the sender's reset synchronized into the receiving clock
+  (``u_reset_apb_sync``, ``u_apb_reset_core_sync``). Its request synchronizer and
+  acknowledge reset to busy.
+* After a reset of its half, the receiver acknowledges without taking until its
+  synchronizer has shown the request low, then high and low again. It takes data
+  from the next request on. Because the synchronizer resets to busy, each of
+  these phases is a sample of the request taken after the reset.
+* After its own reset, the sender runs one round with its held data as it stood,
+  and loads held data only in the idle phases from the second round on.
+
+A sender's reset therefore stops the receiver from the receiver's first edge
+after the assertion, which can still take a request from before the reset, whose
+held data stays still through that round. The receiver's first take after it
+comes from the sender's second round, whose held data was loaded with the
+request, so it is taken at least two edges of the receiving clock after it
+changed. The round that the receiver passes costs up to one round of latency
+after a reset of either side. The core keeps its CTRL copy through an APB reset,
+and the APB side keeps its counter snapshot through a core reset.
 
 Clocks, resets and modes
 ------------------------
@@ -416,8 +443,10 @@ Clocks, resets and modes
      - APB registers and their half of each crossing
 
 ``rst_n`` and ``apb_presetn`` are asserted asynchronously and released through
-``rsu_reset_sync`` in their own domains. The synchronizers' flops are the only
-ones with an asynchronous reset. They hold the reset state active high and are
+``rsu_reset_sync`` in their own domains. A second ``rsu_reset_sync`` of each reset,
+clocked by the other domain's clock, holds the receiving half of that crossing
+(section "Configuration and crossings"). The four synchronizers' flops are the
+only ones with an asynchronous reset. They hold the reset state active high and are
 set while the reset pin is low. The scan bypass is one kit AND-OR cell
 (``AO21x1_ASAP7_75t_L``), instantiated so that synthesis cannot merge the bypass
 into other gates. Its inputs A1 and A2 take ``scan_mode`` and the reset pin, and
@@ -470,11 +499,13 @@ A reset of one domain alone does the following.
      - counters, tracker, commands, contexts, credits and statistics clear;
        macros keep their rows; the core's ``CTRL`` copy is 0x3
      - keeps its registers; APB reads return the last counter snapshot until
-       the status handshake delivers the cleared counters; the next ``CTRL``
-       round gives the core the APB value
+       the status handshake delivers the cleared counters; the second ``CTRL``
+       round after the release gives the core the APB value
    * - ``apb_presetn`` alone
-     - APB registers return to their reset values; ``apb_pready`` is low
-     - keeps running with its ``CTRL`` copy until the next round brings 0x3;
+     - APB registers return to their reset values; ``apb_pready`` is low; the
+       counters read 0 until the first snapshot taken after the release
+     - keeps running with its ``CTRL`` copy until the second round after the
+       release brings 0x3;
        the status request waits for the APB side to leave reset
 
 The traversal pipeline and the crossbar port are reset with ``rst_n``, so the unit
@@ -483,9 +514,9 @@ sees no transfer from before a core reset after it.
 In ``shift`` mode ``scan_mode`` bypasses the reset synchronizers and ``scan_en``
 drives every clock gate's test enable. Scan is full. The flops are stitched into
 24 chains by location after the first global placement. Chains 0 to 22 hold the
-18,321 ``clk`` flops, up to 797 each (18,467 flops less the 142 ``apb_pclk``
-flops and the four synchronizer flops, over 23 chains). Chain 23 holds the 142
-``apb_pclk`` flops. A load then takes 797 shift cycles, about 8.0 us at 100
+18,325 ``clk`` flops, up to 797 each (the 18,467 scan flops less the 142
+``apb_pclk`` flops, over 23 chains). Chain 23 holds the 142 ``apb_pclk`` flops,
+and the eight reset synchronizer flops are on no chain. A load then takes 797 shift cycles, about 8.0 us at 100
 MHz.
 
 Clock gating
@@ -1021,7 +1052,9 @@ The self-checking testbench has these runs:
        and an access at the first edge at which each port can transfer
        after release
    * - ``reset_apb``
-     - ``apb_presetn`` alone, likewise
+     - ``apb_presetn`` alone, likewise, and an ID read and a CTRL write whose
+       setup phase ends at the edge that releases the APB synchronizer or one
+       edge before it
    * - ``apb``
      - every register, ``pslverr``, ``CTRL`` disabling each kind
    * - ``restore_only``
@@ -1033,10 +1066,26 @@ The self-checking testbench has these runs:
    * - ``address``
      - a save to the record line of a restore still reading it, held back by
        the environment until the restore completes
+   * - ``restore_rate``
+     - 160 three-read restores to rows 0 to 39 of every bank, with every read
+       returned after 12 cycles, beside pushes and pops (55% pushes) and word
+       reads and writes on rows 40 to 63 at the ports' full rate; each ray is
+       timed at its last return plus the three edges of its write-back, over
+       rays 21 to 160, at most ``12 / N``, and the completion edges may lag
+       that by one edge at each end of the window
 
 Every run also checks at the word port that a bank runs no older read on
 another row in the cycle after a save's edge, unless an older request on the
 saved row waits behind it.
 
+The bench builds the design with ``N`` = 2. ``make bench-restore-rate`` runs
+``restore_rate`` at ``N`` = 4 and ``N`` = 2, since the sign-off command runs the
+bench without a parameter override.
+
 Short scripts cover the scan shift through every chain, a four-state simulation
-in which no control output is unknown after reset, and the B0 exposure count.
+in which no control output is unknown after reset, the configuration crossings
+across a reset of one side (``make check-handshake``: resets of 300 ps, 2 ns and
+4 ns of each side alone, placed 37 ps apart across a whole round of each
+crossing, at the rated clocks and at ``clk`` 1,200 ps with ``apb_pclk`` 700 ps,
+failing on any capture less than 943 ps after a change of the held data), and the
+B0 exposure count.
