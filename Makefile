@@ -24,6 +24,7 @@ SYNTH_NETLIST := $(FLOW_DIR)/1_synth.v
 FLOORPLAN_DB := $(FLOW_DIR)/2_floorplan.odb
 PLACE_DB := $(FLOW_DIR)/3_place.odb
 PLACE_DEF := $(FLOW_DIR)/3_place.def
+PLACE_NETLIST := $(FLOW_DIR)/3_place.v
 
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/setup.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
   flow/tracker_fence.tcl

@@ -87,4 +87,5 @@ puts "placement: [exec cat $reports/tns.rpt]"
 
 write_db $flow_dir/3_place.odb
 write_def $flow_dir/3_place.def
-puts "placement: written $flow_dir/3_place.odb and 3_place.def"
+write_verilog $flow_dir/3_place.v
+puts "placement: written $flow_dir/3_place.odb, 3_place.def and 3_place.v"
