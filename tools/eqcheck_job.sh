@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Equivalence job: synthesized netlist against the RTL
+# Equivalence job: a netlist of the flow against the RTL
 set -euo pipefail
 
 # Work in the real folder, because eqcheck refuses paths through links and inputs beside its job
@@ -13,11 +13,34 @@ lib_flags=""
 for lib in $SYNTH_LIBS; do lib_flags="$lib_flags --lib $lib"; done
 parameters=""
 if [ -n "${RESTORE_OUTSTANDING:-}" ]; then parameters="-G RESTORE_OUTSTANDING=$RESTORE_OUTSTANDING"; fi
-gatesyn ref --top chebec_rsu $lib_flags $parameters --findings "$work/in/findings.txt" \
+netlist=${EQCHECK_NETLIST:-$SYNTH_NETLIST}
+remove_ports=${EQCHECK_REMOVE_PORTS:-}
+remove_flags=""
+for port in $remove_ports; do remove_flags="$remove_flags --remove-port $port"; done
+gatesyn ref --top chebec_rsu $lib_flags $parameters $remove_flags --findings "$work/in/findings.txt" \
   -o "$work/in/reference.v" $RTL_FILES > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
 
 # Take the netlist and the synthesis hints
-cp "$SYNTH_NETLIST" "$work/in/netlist.v"
+# A removed port stays in the netlist copy as a wire, so that the chain ends still have a net.
+echo "equivalence: netlist $netlist${remove_ports:+, without the ports $remove_ports}"
+python3 - "$netlist" "$work/in/netlist.v" $remove_ports <<'EDIT'
+import re
+import sys
+
+source, target, *ports = sys.argv[1:]
+text = open(source).read()
+for port in ports:
+    header = re.search(r"module\s+chebec_rsu\s*\((.*?)\);", text, re.S)
+    names = [name.strip() for name in header.group(1).split(",")]
+    if port not in names:
+        sys.exit(f"equivalence: port {port} is not in the netlist's port list")
+    names.remove(port)
+    text = text[:header.start(1)] + ",\n    ".join(names) + text[header.end(1):]
+    text, count = re.subn(r"\boutput(\s+\[[^\]]*\])?\s+" + re.escape(port) + r"\s*;", r"wire\1 " + port + ";", text, count=1)
+    if count != 1:
+        sys.exit(f"equivalence: no output declaration of {port} in the netlist")
+open(target, "w").write(text)
+EDIT
 cp -r "$SYNTH_DIR/hints" "$work/in/hints"
 
 # Let an x of the RTL take any value where the reference has one (reads past the end of an array),

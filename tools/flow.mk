@@ -31,18 +31,23 @@ $(PLACE_DEF): $(FLOW_DIR)/place.sum
 	  || { tail -20 $(FLOW_DIR)/3_place.log; exit 1; }
 	@grep -E "^(scan|placement):" $(FLOW_DIR)/3_place.log
 
-# Equivalence of the synthesized netlist with the RTL
+# Equivalence of the placed netlist with the RTL
+# Placement swaps in the scan flops, stitches the chains, buffers the ports and repairs, so the last
+# netlist of the flow that CI runs is the placed one. The scan outputs come off both sides.
 EQCHECK_DIR = $(FLOW_DIR)/eqcheck
 EQCHECK_FILES := tools/eqcheck_job.sh
 equivalence: $(FLOW_DIR)/eqcheck.pass
 
-$(FLOW_DIR)/eqcheck.sum: $(SYNTH_NETLIST) FORCE
-	$(call content_sum,$(SYNTH_NETLIST) $(RTL_FILES) $(EQCHECK_FILES),)
+$(PLACE_NETLIST): $(PLACE_DEF)
+	@test -s $@ || { echo "placement: no netlist $@"; exit 1; }
+
+$(FLOW_DIR)/eqcheck.sum: $(PLACE_NETLIST) FORCE
+	$(call content_sum,$(PLACE_NETLIST) $(RTL_FILES) $(EQCHECK_FILES),)
 
 $(FLOW_DIR)/eqcheck.pass: $(FLOW_DIR)/eqcheck.sum
 	@rm -f $@
-	@echo "equivalence: eqcheck, log in $(EQCHECK_DIR)/eqcheck.log"
-	@EQCHECK_DIR=$(EQCHECK_DIR) SYNTH_DIR=$(SYNTH_DIR) SYNTH_NETLIST=$(SYNTH_NETLIST) THREADS=$(THREADS) \
-	  RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" RESTORE_OUTSTANDING=$(RESTORE_OUTSTANDING) \
+	@echo "equivalence: eqcheck on $(PLACE_NETLIST), log in $(EQCHECK_DIR)/eqcheck.log"
+	@EQCHECK_DIR=$(EQCHECK_DIR) SYNTH_DIR=$(SYNTH_DIR) EQCHECK_NETLIST=$(PLACE_NETLIST) EQCHECK_REMOVE_PORTS=scan_out \
+	  THREADS=$(THREADS) RTL_FILES="$(RTL_FILES)" SYNTH_LIBS="$(SYNTH_LIBS)" RESTORE_OUTSTANDING=$(RESTORE_OUTSTANDING) \
 	  bash tools/eqcheck_job.sh
 	@touch $@
