@@ -75,13 +75,19 @@ check-idle-power: power-activity
 	done
 	python3 scripts/check_idle_power.py check --load $(CHECK_DIR)/power/load.rpt --idle $(CHECK_DIR)/power/idle.rpt
 
-# Release layouts rebuilt and compared with their recorded hashes. The thread count and constraints
-# are pinned, because the layouts repeat byte for byte only with the settings of release 1.0.
-RELEASE_FLOW_DIR = build/flow
+# Release 1.0's layouts rebuilt from its own commit, in a folder of their own, and compared with their
+# recorded hashes. The design has changed since, so the release's sources come from the commit and not
+# from this checkout. The thread count is pinned, because the layouts repeat byte for byte only with
+# release 1.0's settings.
+RELEASE_COMMIT = 5d1e9d5
+RELEASE_SOURCE_DIR = build/release_source
+RELEASE_FLOW_DIR = $(RELEASE_SOURCE_DIR)/build/flow
 .PHONY: check-release-hashes
 check-release-hashes:
-	$(MAKE) --no-print-directory gds final-timing b0 FLOW_DIR=$(RELEASE_FLOW_DIR) THREADS=8 VARIANT= \
-	  FUNC_SDC=constraints/func.sdc SHIFT_SDC=constraints/shift.sdc RESTORE_OUTSTANDING=
+	@rm -rf $(RELEASE_SOURCE_DIR) && mkdir -p $(RELEASE_SOURCE_DIR)
+	@echo "release: sources of $(RELEASE_COMMIT) in $(RELEASE_SOURCE_DIR)"
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_SOURCE_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASE_SOURCE_DIR) gds final-timing b0 THREADS=8
 	python3 scripts/check_release_hashes.py --flow $(RELEASE_FLOW_DIR) --record runs/release_hashes.csv
 
 # Each check run on a bad input of its own must fail with the expected words
