@@ -130,8 +130,9 @@ it. Bench runs are named as in the specification section "Verification".
        sender leaving reset runs one round with its held data as it stood, so
        no request from before a reset is taken while held data is reloaded.
      - ``reset_core``, ``reset_apb``, the own check ``make check-handshake``
-       (short resets of each side swept across a round, at two clock
-       ratios), sign-off's crossing check
+       (resets of each side swept across a round at six clock pairs,
+       overlapping resets, resets with ``apb_pclk`` stopped), sign-off's
+       crossing check
    * - S5
      - Second review: at 5 or 6 restores outstanding the rate of ``N`` rays
        per 12 cycles needs more than one line a cycle, which no port carries.
@@ -232,8 +233,8 @@ it. Bench runs are named as in the specification section "Verification".
        about 18,000, the rule on response outputs after a reset did not say
        which domain's reset, and the bypass cell's pin use was not stated.
      - minor
-     - Chains hold up to 797 flops (18,467 less 142 ``apb_pclk`` and four
-       synchronizer flops, over 23), about 5,000 flops reset synchronously,
+     - Chains hold up to 797 flops (18,471 scan flops less 144 ``apb_pclk``
+       flops, over 23), about 5,000 flops reset synchronously,
        the rule names a reset of the output's own domain, and the bypass pins
        are given.
      - scan shift simulation script, four-state simulation script,

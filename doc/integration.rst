@@ -190,7 +190,7 @@ The south edge has no pins. Every port is registered at the block edge, within 3
 ps of the mean clock arrival (20.4 ps at SS in run signoff-5).
 
 The block has 24 scan chains on ``scan_in`` and ``scan_out``. Chains 0 to 22 hold
-the ``clk`` flops, up to 797 each, and chain 23 the 142 ``apb_pclk`` flops. In
+the ``clk`` flops, up to 797 each, and chain 23 the 144 ``apb_pclk`` flops. In
 ``shift`` both clocks run at 100 MHz, so a load takes about 8.0 us.
 
 Power

@@ -412,7 +412,9 @@ sender reloads it. Three rules ensure this:
   from the next request on. Because the synchronizer resets to busy, each of
   these phases is a sample of the request taken after the reset.
 * After its own reset, the sender runs one round with its held data as it stood,
-  and loads held data only in the idle phases from the second round on.
+  and loads held data only in the idle phases from the second round on. Its
+  acknowledge synchronizer resets to busy too, so the first round starts only on
+  an idle acknowledge sampled after the reset, which keeps the two sides in step.
 
 A sender's reset therefore stops the receiver from the receiver's first edge
 after the assertion, which can still take a request from before the reset, whose
@@ -456,7 +458,7 @@ second flop is set and B is 0, so in ``shift`` the output follows the pin.
 
 In the ``clk`` domain the synchronizer output reaches each unit through a register
 stage of the unit's own, so that no single net drives the synchronous resets of
-about 5,000 flops (4,993 in the ``clk`` domain of the RTL at ``N`` = 2). Only
+about 5,000 flops in the ``clk`` domain. Only
 these stages, the ready gates, the port valid flops and the clock gate enables
 take the synchronizer output itself. Every other flop with a reset takes its
 unit's local reset and resets synchronously, because no ASAP7 scan flop has an
@@ -514,8 +516,8 @@ sees no transfer from before a core reset after it.
 In ``shift`` mode ``scan_mode`` bypasses the reset synchronizers and ``scan_en``
 drives every clock gate's test enable. Scan is full. The flops are stitched into
 24 chains by location after the first global placement. Chains 0 to 22 hold the
-18,325 ``clk`` flops, up to 797 each (the 18,467 scan flops less the 142
-``apb_pclk`` flops, over 23 chains). Chain 23 holds the 142 ``apb_pclk`` flops,
+18,327 ``clk`` flops, up to 797 each (the 18,471 scan flops less the 144
+``apb_pclk`` flops, over 23 chains). Chain 23 holds the 144 ``apb_pclk`` flops,
 and the eight reset synchronizer flops are on no chain. A load then takes 797 shift cycles, about 8.0 us at 100
 MHz.
 
@@ -1084,8 +1086,9 @@ bench without a parameter override.
 
 Short scripts cover the scan shift through every chain, a four-state simulation
 in which no control output is unknown after reset, the configuration crossings
-across a reset of one side (``make check-handshake``: resets of 300 ps, 2 ns and
-4 ns of each side alone, placed 37 ps apart across a whole round of each
-crossing, at the rated clocks and at ``clk`` 1,200 ps with ``apb_pclk`` 700 ps,
-failing on any capture less than 943 ps after a change of the held data), and the
-B0 exposure count.
+across resets (``make check-handshake``: resets of 300 ps, 2 ns and 4 ns of each
+side alone, placed 37 ps apart across a whole round of each crossing, at the
+rated clocks and at ``clk`` 1,200 ps with ``apb_pclk`` 700 ps; short and long
+resets at four more clock pairs; overlapping resets of both sides; resets while
+``apb_pclk`` is stopped; failing on any capture less than 943 ps after a change of
+the held data), and the B0 exposure count.

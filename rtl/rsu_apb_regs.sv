@@ -106,8 +106,10 @@ module rsu_apb_regs
   // After its own reset the sender runs one round with ctrl_held as it stood,
   // and loads it only from the second round on. The receiving half, which is
   // reset with this side, passes that round without taking it, so ctrl_held
-  // stays still until nothing raised before the reset can still be taken.
-  rsu_sync #(.WIDTH(1)) u_ctrl_ack_sync (
+  // stays still until nothing raised before the reset can still be taken. The
+  // acknowledge synchronizer resets to busy, so that round starts only on an
+  // idle acknowledge sampled after the reset and keeps both sides in step.
+  rsu_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_ctrl_ack_sync (
     .clk   (apb_pclk),
     .rst_n (apb_rst_n),
     .d     (ctrl_ack),
@@ -184,7 +186,7 @@ module rsu_apb_regs
   // Send the counters from the core side
   // As for CTRL, the first round after a core reset carries status_held as it
   // stood.
-  rsu_sync #(.WIDTH(1)) u_status_ack_sync (
+  rsu_sync #(.WIDTH(1), .RESET_VALUE(1'b1)) u_status_ack_sync (
     .clk   (clk),
     .rst_n (local_rst_n),
     .d     (status_ack),

@@ -1,4 +1,4 @@
-// Configuration crossings across a reset of one side
+// Configuration crossings across resets and a stopped apb_pclk
 
 `timescale 1ps/1ps
 
@@ -13,6 +13,43 @@ module handshake_tb;
   localparam bit RESETS [2] = '{1'b1, 1'b0};
   localparam int WIDTHS_PS [3] = '{300, 2000, 4000};
 
+  // Rated clocks and a fast apb_pclk
+  localparam string BASE_CLOCKS [2] = '{"rated", "fast-apb"};
+  localparam int BASE_CLK_PS [2] = '{943, 1200};
+  localparam int BASE_APB_PS [2] = '{5000, 700};
+
+  // Further clock ratios, for one-sided resets
+  localparam int RATIOS = 4;
+  localparam int RATIO_CLK_PS [RATIOS] = '{943, 943, 943, 2000};
+  localparam int RATIO_APB_PS [RATIOS] = '{700, 1400, 500, 700};
+  localparam int RATIO_WIDTHS_PS [2] = '{300, 4000};
+
+  // Overlapping resets: width of the first, offset and width of the second
+  localparam int OVERLAPS = 6;
+  localparam int OVERLAP_WIDTHS_PS [OVERLAPS] = '{300, 300, 4000, 4000, 4000, 4000};
+  localparam int OVERLAP_OFFSETS_PS [OVERLAPS] = '{0, 150, 0, 1000, 3700, 1850};
+  localparam int OVERLAP_SECOND_WIDTHS_PS [OVERLAPS] = '{300, 300, 4000, 4000, 4000, 300};
+
+  // Resets while apb_pclk is stopped
+  localparam int STOP_STEPS_PER_CYCLE = 8;
+  localparam int STOPPED_CYCLES = 24;
+  localparam int STOPPED_WIDTHS_PS [2] = '{300, 4000};
+  localparam int HOLD_PS = 1000000;
+
+  // Disturbances
+  localparam int ONE_SIDE = 0;
+  localparam int BOTH_RESETS = 1;
+  localparam int STOPPED_PULSE = 2;
+  localparam int STOPPED_HOLD = 3;
+
+  typedef struct {
+    int kind;
+    bit core_reset;
+    int width_ps;
+    int second_offset_ps;
+    int second_width_ps;
+  } disturbance_t;
+
   // Clocks, with periods set by each case
   int clk_period = 943;
   int apb_period = 5000;
@@ -24,9 +61,18 @@ module handshake_tb;
     #(clk_period / 2) clk = 1'b0;
   end
 
+  // Hold apb_pclk low while a case stops it
+  bit apb_stop = 1'b0;
+  bit apb_stopped = 1'b0;
+
   always begin
     #(apb_period / 2) apb_pclk = 1'b1;
     #(apb_period - apb_period / 2) apb_pclk = 1'b0;
+    if (apb_stop) begin
+      apb_stopped = 1'b1;
+      wait (!apb_stop);
+      apb_stopped = 1'b0;
+    end
   end
 
   logic rst_n;
@@ -141,6 +187,7 @@ module handshake_tb;
   int empty_cases = 0;
   int unrecovered_placements = 0;
   int late_ctrl_writes = 0;
+  string failed_cases [$];
   longint rated_ctrl_after_apb_reset_ps = 0;
 
   // Held data and capture records
@@ -387,20 +434,98 @@ module handshake_tb;
     return gap == 64'sh7fff_ffff_ffff ? "none" : $sformatf("%0d ps", gap);
   endfunction
 
-  // Sweep one reset across a whole round of one handshake
-  task automatic run_case(string clocks, int clk_ps, int apb_ps, bit core_reset, int crossing, int width_ps);
+  // Pulse one reset
+  task automatic pulse_reset(bit core_reset, int width_ps);
+    if (core_reset) begin
+      rst_n = 1'b0;
+    end else begin
+      apb_presetn = 1'b0;
+    end
+    #(width_ps);
+    if (core_reset) begin
+      rst_n = 1'b1;
+    end else begin
+      apb_presetn = 1'b1;
+    end
+  endtask
+
+  // Mark the release after which both crossings must deliver again
+  function automatic void mark_release();
+    release_ps = $time;
+    recovered[CTRL_CROSSING] = 1'b0;
+    recovered[STATUS_CROSSING] = 1'b0;
+  endfunction
+
+  // Stop apb_pclk at its next falling edge, and start it again
+  task automatic stop_apb_clock();
+    apb_stop = 1'b1;
+    wait (apb_stopped);
+  endtask
+
+  task automatic restart_apb_clock();
+    mark_release();
+    progress_ps = $time;
+    apb_stop = 1'b0;
+  endtask
+
+  function automatic string reset_name(bit core_reset);
+    return core_reset ? "rst_n" : "apb_presetn";
+  endfunction
+
+  function automatic string case_title(string clocks, disturbance_t disturbance, int crossing);
+    string round = crossing == CTRL_CROSSING ? "CTRL" : "counter";
+    case (disturbance.kind)
+      BOTH_RESETS: begin
+        return $sformatf("%s %s %0d ps with %s %0d ps %0d ps after it, %s round", clocks,
+                         reset_name(disturbance.core_reset), disturbance.width_ps, reset_name(!disturbance.core_reset),
+                         disturbance.second_width_ps, disturbance.second_offset_ps, round);
+      end
+      STOPPED_PULSE: begin
+        return $sformatf("%s apb_pclk stopped, %s %0d ps, %s round", clocks, reset_name(disturbance.core_reset),
+                         disturbance.width_ps, round);
+      end
+      STOPPED_HOLD: begin
+        return $sformatf("%s apb_pclk stopped, apb_presetn held %0d ns, %s round", clocks, disturbance.width_ps / 1000,
+                         round);
+      end
+      default: begin
+        return $sformatf("%s %s %0d ps, %s round", clocks, reset_name(disturbance.core_reset), disturbance.width_ps,
+                         round);
+      end
+    endcase
+  endfunction
+
+  // Sweep a disturbance across a whole round of one handshake
+  // A one-sided or overlapping reset starts at each step from a rise of the
+  // request. A stop of apb_pclk is requested at each step and takes effect at
+  // the next falling edge, and the reset inside the stop sweeps the phase of clk.
+  task automatic run_case(string clocks, int clk_ps, int apb_ps, disturbance_t disturbance, int crossing);
     int round_ps;
     int placements;
+    int step_ps;
     int unrecovered = 0;
+    int late_writes_before = late_ctrl_writes;
+    int stops_ctrl_high = 0;
+    int stops_status_high = 0;
     longint longest_ctrl_ps = 0;
     logic [1:0] ctrl_value = 2'd0;
-    string name = $sformatf("%s %s %0d ps, %s round", clocks, core_reset ? "rst_n" : "apb_presetn", width_ps,
-                            crossing == CTRL_CROSSING ? "CTRL" : "counter");
+    bit stopped = disturbance.kind == STOPPED_PULSE || disturbance.kind == STOPPED_HOLD;
+    bit apb_reset = disturbance.kind == BOTH_RESETS || !disturbance.core_reset;
+    bit one_side_apb = disturbance.kind == ONE_SIDE && !disturbance.core_reset;
+    string name = case_title(clocks, disturbance, crossing);
 
     start_case(name, clk_ps, apb_ps, crossing, round_ps);
-    placements = (round_ps + STEP_PS - 1) / STEP_PS;
+    step_ps = stopped ? apb_ps / STOP_STEPS_PER_CYCLE : STEP_PS;
+    placements = (round_ps + step_ps - 1) / step_ps;
     $display("handshake: %s: clk %0d ps, apb_pclk %0d ps, round up to %0d ps, %0d placements %0d ps apart", name,
-             clk_ps, apb_ps, round_ps, placements, STEP_PS);
+             clk_ps, apb_ps, round_ps, placements, step_ps);
+    if (disturbance.kind == STOPPED_PULSE) begin
+      $write("handshake: %s: reset 3 clk edges into the stop plus steps of %0d ps, ", name, STEP_PS);
+      $display("apb_pclk restarted %0d clk cycles after the release", STOPPED_CYCLES);
+    end else if (disturbance.kind == STOPPED_HOLD) begin
+      $write("handshake: %s: reset 3 clk edges into the stop plus steps of %0d ps, ", name, STEP_PS);
+      $display("apb_pclk restarted 0 to %0d ps after the release in steps of %0d ps", 4 * clk_ps - 1, STEP_PS);
+    end
 
     for (int k = 0; k < placements; k++) begin
       placement = k;
@@ -409,39 +534,67 @@ module handshake_tb;
       ctrl_value = (ctrl_value == 2'd2) ? 2'd0 : ctrl_value + 2'd1;
 
       // Change CTRL ahead of an APB reset, which returns it to 0x3
-      if (!core_reset) begin
+      if (apb_reset) begin
         write_ctrl(ctrl_value);
       end
 
-      // Pulse the reset at this offset from a rise of the request
-      // A CTRL write runs beside a core reset, so that a reload of ctrl_held
-      // after the reset changes its value.
       wait_request_rises(crossing, 1);
       settled_ps = 64'sh7fff_ffff_ffff;
-      fork
-        begin
-          if (core_reset) begin
+      case (disturbance.kind)
+
+        // Pulse the reset at this offset from a rise of the request
+        // A CTRL write runs beside a core reset, so that a reload of ctrl_held
+        // after the reset changes its value.
+        ONE_SIDE: begin
+          fork
+            begin
+              if (!apb_reset) begin
+                apb_write(REG_CTRL, {30'd0, ctrl_value});
+              end
+            end
+            begin
+              #(k * step_ps);
+              pulse_reset(disturbance.core_reset, disturbance.width_ps);
+              mark_release();
+            end
+          join
+        end
+
+        // Pulse both resets, the second at its offset from the first
+        BOTH_RESETS: begin
+          #(k * step_ps);
+          fork
+            pulse_reset(disturbance.core_reset, disturbance.width_ps);
+            begin
+              #(disturbance.second_offset_ps);
+              pulse_reset(!disturbance.core_reset, disturbance.second_width_ps);
+            end
+          join
+          mark_release();
+        end
+
+        // Stop apb_pclk, reset while it is stopped, and start it again
+        // After a core reset CTRL is written once the clock runs, so that a
+        // reload of ctrl_held changes its value.
+        default: begin
+          #(k * step_ps);
+          stop_apb_clock();
+          stops_ctrl_high += dut.u_apb_regs.ctrl_request === 1'b1;
+          stops_status_high += dut.u_apb_regs.status_request === 1'b1;
+          repeat (3) @(posedge clk);
+          #((k * STEP_PS) % clk_ps);
+          pulse_reset(disturbance.core_reset, disturbance.width_ps);
+          if (disturbance.kind == STOPPED_PULSE) begin
+            repeat (STOPPED_CYCLES) @(posedge clk);
+          end else begin
+            #((k * STEP_PS) % (4 * clk_ps));
+          end
+          restart_apb_clock();
+          if (!apb_reset) begin
             apb_write(REG_CTRL, {30'd0, ctrl_value});
           end
         end
-        begin
-          #(k * STEP_PS);
-          if (core_reset) begin
-            rst_n = 1'b0;
-          end else begin
-            apb_presetn = 1'b0;
-          end
-          #(width_ps);
-          release_ps = $time;
-          recovered[CTRL_CROSSING] = 1'b0;
-          recovered[STATUS_CROSSING] = 1'b0;
-          if (core_reset) begin
-            rst_n = 1'b1;
-          end else begin
-            apb_presetn = 1'b1;
-          end
-        end
-      join
+      endcase
       settled_ps = $time;
 
       // See both crossings deliver their current values again
@@ -453,7 +606,7 @@ module handshake_tb;
         unrecovered++;
         $display("handshake: %s placement %0d: %s not delivered again after the reset", name, k,
                  recovered[CTRL_CROSSING] ? "counter snapshot" : "CTRL");
-      end else if (!core_reset && recovered_ps[CTRL_CROSSING] - release_ps > longest_ctrl_ps) begin
+      end else if (one_side_apb && recovered_ps[CTRL_CROSSING] - release_ps > longest_ctrl_ps) begin
         longest_ctrl_ps = recovered_ps[CTRL_CROSSING] - release_ps;
       end
 
@@ -472,16 +625,24 @@ module handshake_tb;
     $display("closest capture after a change %s (CTRL %s, counters %s), %0d not recovered",
              gap_text(closest_gap[0] < closest_gap[1] ? closest_gap[0] : closest_gap[1]),
              gap_text(closest_gap[0]), gap_text(closest_gap[1]), unrecovered);
-    if (!core_reset) begin
+    if (one_side_apb) begin
       $display("handshake: %s: longest from the rise of apb_presetn to the core taking CTRL: %0d ps, %0.2f cycles",
                name, longest_ctrl_ps, real'(longest_ctrl_ps) / apb_ps);
       if (clk_ps == 943 && apb_ps == 5000 && longest_ctrl_ps > rated_ctrl_after_apb_reset_ps) begin
         rated_ctrl_after_apb_reset_ps = longest_ctrl_ps;
       end
     end
+    if (stopped) begin
+      $write("handshake: %s: apb_pclk stopped with ctrl_request high in %0d ", name, stops_ctrl_high);
+      $display("and status_request high in %0d of %0d placements", stops_status_high, placements);
+    end
     if (captures[0] == 0 || captures[1] == 0) begin
       empty_cases++;
       $display("handshake: %s: a crossing recorded no capture", name);
+    end
+    if (violations[0] + violations[1] + unknown_takes > 0 || unrecovered > 0 || captures[0] == 0 || captures[1] == 0
+        || late_ctrl_writes > late_writes_before) begin
+      failed_cases.push_back(name);
     end
 
     total_cases++;
@@ -494,6 +655,9 @@ module handshake_tb;
   endtask
 
   initial begin
+    disturbance_t disturbance;
+    string clocks;
+
     idle_inputs();
     rst_n = 1'b0;
     apb_presetn = 1'b0;
@@ -504,7 +668,8 @@ module handshake_tb;
 `endif
     $write("handshake: counter inputs of u_apb_regs forced, ");
     $display("a save every 3 clk cycles, a restore every 5 and drops every 7 and 11");
-    $display("handshake: CTRL changed by an APB write at each placement, before an APB reset and beside a core reset");
+    $write("handshake: CTRL changed by an APB write at each placement, before an APB reset, beside a core reset, ");
+    $display("and after a restart of apb_pclk that follows a core reset");
 
     foreach (recovered[i]) begin
       recovered[i] = 1'b0;
@@ -514,12 +679,56 @@ module handshake_tb;
     for (int ratio = 0; ratio < 2; ratio++) begin
       foreach (RESETS[r]) begin
         foreach (WIDTHS_PS[w]) begin
-          run_case(ratio == 0 ? "rated" : "fast-apb", ratio == 0 ? 943 : 1200, ratio == 0 ? 5000 : 700, RESETS[r],
-                   RESETS[r] ? STATUS_CROSSING : CTRL_CROSSING, WIDTHS_PS[w]);
-          run_case(ratio == 0 ? "rated" : "fast-apb", ratio == 0 ? 943 : 1200, ratio == 0 ? 5000 : 700, RESETS[r],
-                   RESETS[r] ? CTRL_CROSSING : STATUS_CROSSING, WIDTHS_PS[w]);
+          disturbance = '{ONE_SIDE, RESETS[r], WIDTHS_PS[w], 0, 0};
+          run_case(BASE_CLOCKS[ratio], BASE_CLK_PS[ratio], BASE_APB_PS[ratio], disturbance,
+                   RESETS[r] ? STATUS_CROSSING : CTRL_CROSSING);
+          run_case(BASE_CLOCKS[ratio], BASE_CLK_PS[ratio], BASE_APB_PS[ratio], disturbance,
+                   RESETS[r] ? CTRL_CROSSING : STATUS_CROSSING);
         end
       end
+    end
+
+    // Sweep a short and a long reset of each side at further clock ratios
+    for (int ratio = 0; ratio < RATIOS; ratio++) begin
+      foreach (RESETS[r]) begin
+        foreach (RATIO_WIDTHS_PS[w]) begin
+          disturbance = '{ONE_SIDE, RESETS[r], RATIO_WIDTHS_PS[w], 0, 0};
+          clocks = $sformatf("%0d/%0d", RATIO_CLK_PS[ratio], RATIO_APB_PS[ratio]);
+          run_case(clocks, RATIO_CLK_PS[ratio], RATIO_APB_PS[ratio], disturbance, CTRL_CROSSING);
+          run_case(clocks, RATIO_CLK_PS[ratio], RATIO_APB_PS[ratio], disturbance, STATUS_CROSSING);
+        end
+      end
+    end
+
+    // Sweep overlapping resets, each reset first, at the rated and fast clocks
+    // Equal resets that start together are run once.
+    for (int ratio = 0; ratio < 2; ratio++) begin
+      for (int overlap = 0; overlap < OVERLAPS; overlap++) begin
+        foreach (RESETS[r]) begin
+          if (OVERLAP_OFFSETS_PS[overlap] == 0 && OVERLAP_WIDTHS_PS[overlap] == OVERLAP_SECOND_WIDTHS_PS[overlap]
+              && !RESETS[r]) begin
+            continue;
+          end
+          disturbance = '{BOTH_RESETS, RESETS[r], OVERLAP_WIDTHS_PS[overlap], OVERLAP_OFFSETS_PS[overlap],
+                          OVERLAP_SECOND_WIDTHS_PS[overlap]};
+          run_case(BASE_CLOCKS[ratio], BASE_CLK_PS[ratio], BASE_APB_PS[ratio], disturbance, CTRL_CROSSING);
+          run_case(BASE_CLOCKS[ratio], BASE_CLK_PS[ratio], BASE_APB_PS[ratio], disturbance, STATUS_CROSSING);
+        end
+      end
+    end
+
+    // Stop apb_pclk at each point of both rounds, with a reset while it is stopped
+    for (int ratio = 0; ratio < 2; ratio++) begin
+      foreach (RESETS[r]) begin
+        foreach (STOPPED_WIDTHS_PS[w]) begin
+          disturbance = '{STOPPED_PULSE, RESETS[r], STOPPED_WIDTHS_PS[w], 0, 0};
+          run_case(BASE_CLOCKS[ratio], BASE_CLK_PS[ratio], BASE_APB_PS[ratio], disturbance, CTRL_CROSSING);
+          run_case(BASE_CLOCKS[ratio], BASE_CLK_PS[ratio], BASE_APB_PS[ratio], disturbance, STATUS_CROSSING);
+        end
+      end
+      disturbance = '{STOPPED_HOLD, 1'b0, HOLD_PS, 0, 0};
+      run_case(BASE_CLOCKS[ratio], BASE_CLK_PS[ratio], BASE_APB_PS[ratio], disturbance, CTRL_CROSSING);
+      run_case(BASE_CLOCKS[ratio], BASE_CLK_PS[ratio], BASE_APB_PS[ratio], disturbance, STATUS_CROSSING);
     end
 
     $write("handshake: longest from the rise of apb_presetn to the core taking CTRL at the rated clocks: ");
@@ -530,8 +739,12 @@ module handshake_tb;
       $display("HANDSHAKE PASS: %0d cases, %0d placements, %0d captures, none within %0d ps of a change", total_cases,
                total_placements, total_captures, BOUND_PS);
     end else begin
-      $write("HANDSHAKE FAIL: %0d captures within %0d ps of a change in %0d placements, %0d unknown takes, ",
-             total_violations, BOUND_PS, total_violating_placements, total_unknown_takes);
+      foreach (failed_cases[i]) begin
+        $display("handshake: failed case %s", failed_cases[i]);
+      end
+      $write("HANDSHAKE FAIL: %0d of %0d cases, %0d placements, ", failed_cases.size(), total_cases, total_placements);
+      $write("%0d captures within %0d ps of a change in %0d placements, %0d unknown takes, ", total_violations,
+             BOUND_PS, total_violating_placements, total_unknown_takes);
       $display("%0d cases without a capture, %0d placements not recovered, %0d CTRL writes not taken", empty_cases,
                unrecovered_placements, late_ctrl_writes);
       $error("configuration crossing captured changing data");
