@@ -90,7 +90,48 @@ if {[info exists ::env(ECO_SLEW_MARGIN)]} { set slew_margin $::env(ECO_SLEW_MARG
 puts "$label: slew margin $slew_margin%"
 remove_fillers
 global_route -start_incremental
+
+# Keep the hold delay cells as they are through slew repair
+# Slew repair would resize a delay cell into a faster buffer and take away the hold delay that it
+# was placed for, and the ECO repairs hold only on the routed layout's own lists. In B0 on commit
+# bbd5b08, 172 of the 198 cells that it resized were delay cells, and two endpoints fell to -11.7
+# and -0.6 ps of hold at FF. Their nets are buffered instead.
+set delay_cells {}
+foreach inst [$block getInsts] {
+  if {[string match {HB*} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend delay_cells $inst
+  }
+}
+puts "$label: [llength $delay_cells] hold delay cells kept through slew repair"
+
+# Buffer the output of each delay cell that drives a pin over the limit
+# Delay cells all have the same weak drive, and slew repair may not size these, so a buffer after
+# the delay cell takes its loads, which keeps the delay and the port's own buffer.
+set slew_buffer BUFx2_ASAP7_75t_L
+set buffered_nets {}
+set channel [open $reports/slew_before.rpt]
+while {[gets $channel line] >= 0} {
+  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} continue
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net eq "NULL" || [$net getName] in $buffered_nets} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    if {![string match {HB*} [[[$iterm getInst] getMaster] getName]]} continue
+    set driver [$iterm getInst]
+    lappend buffered_nets [$net getName]
+    $driver setDoNotTouch 0
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $slew_buffer \
+      -buffer_name $::env(ECO_HOLD_NAME)_slew -net_name $::env(ECO_HOLD_NAME)_slew_net
+    $driver setDoNotTouch 1
+  }
+}
+close $channel
+puts "$label: [llength $buffered_nets] delay cell outputs over the slew limit given a $slew_buffer"
 repair_slew $slew_margin 3
+foreach inst $delay_cells { $inst setDoNotTouch 0 }
 
 # Repair setup on the extracted wires where the settings ask for it
 # A derivative's own layout may end its routing with setup misses that the global routes did not show.
