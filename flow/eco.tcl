@@ -91,16 +91,20 @@ puts "$label: slew margin $slew_margin%"
 remove_fillers
 global_route -start_incremental
 
-# Keep the hold delay cells as they are through slew repair
+# Keep the hold delay cells as they are through slew repair, where the settings ask for it
 # Slew repair would resize a delay cell into a faster buffer and take away the hold delay that it
 # was placed for, and the ECO repairs hold only on the routed layout's own lists. In B0 on commit
 # bbd5b08, 172 of the 198 cells that it resized were delay cells, and two endpoints fell to -11.7
-# and -0.6 ps of hold at FF. Their nets are buffered instead.
+# and -0.6 ps of hold at FF. Their nets are buffered instead. The derivative's closing ECO, which
+# repairs far more pins, left 69,777 router violations that way, so it resizes them as before.
+set keep_delay_cells [info exists ::env(ECO_KEEP_DELAY_CELLS)]
 set delay_cells {}
-foreach inst [$block getInsts] {
-  if {[string match {HB*} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend delay_cells $inst
+if {$keep_delay_cells} {
+  foreach inst [$block getInsts] {
+    if {[string match {HB*} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend delay_cells $inst
+    }
   }
 }
 puts "$label: [llength $delay_cells] hold delay cells kept through slew repair"
@@ -111,7 +115,7 @@ puts "$label: [llength $delay_cells] hold delay cells kept through slew repair"
 set slew_buffer BUFx2_ASAP7_75t_L
 set buffered_nets {}
 set channel [open $reports/slew_before.rpt]
-while {[gets $channel line] >= 0} {
+while {$keep_delay_cells && [gets $channel line] >= 0} {
   if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} continue
