@@ -198,7 +198,7 @@ $(FINAL_IMAGE): $(FLOW_DIR)/image.sum
 $(B0_DEF): $(FLOW_DIR)/b0.sum
 	$(call run_layout,flow/eco.tcl,7_b0,eco_b0,ECO_LABEL=eco_b0 ECO_STEM=7_b0 ECO_SDC=$(B0_FUNC_SDC) \
 	  START_SPEF=$(FINAL_SPEF) START_TIMING=$(FLOW_DIR)/final_reports START_HOLD_UNCERTAINTY=5 ECO_HOLD_UNCERTAINTY=10 \
-	  ECO_HOLD_NAME=b0_hold ECO_BUDGET_SHARE=0.03)
+	  ECO_HOLD_NAME=b0_hold ECO_BUDGET_SHARE=0.03 ECO_KEEP_DELAY_CELLS=1)
 
 $(B0_SPEF): $(FLOW_DIR)/b0_spef.sum
 	$(call run_extract,$(B0_DEF),$@,7_b0_spef)
