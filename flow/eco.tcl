@@ -95,8 +95,9 @@ global_route -start_incremental
 # Slew repair would resize a delay cell into a faster buffer and take away the hold delay that it
 # was placed for, and the ECO repairs hold only on the routed layout's own lists. In B0 on commit
 # bbd5b08, 172 of the 198 cells that it resized were delay cells, and two endpoints fell to -11.7
-# and -0.6 ps of hold at FF. Their nets are buffered instead. The derivative's closing ECO, which
-# repairs far more pins, left 69,777 router violations that way, so it resizes them as before.
+# and -0.6 ps of hold at FF. Their nets are buffered instead. The derivative's closing ECO resizes
+# them as in release 1.1: on its bbd5b08 layout, built at six threads, it left about 70,000 router
+# violations either way, so the rule was not judged there.
 set keep_delay_cells [info exists ::env(ECO_KEEP_DELAY_CELLS)]
 set delay_cells {}
 if {$keep_delay_cells} {
