@@ -558,9 +558,9 @@ balance the macro pins with the registers.
 Sizes
 -----
 
-Synthesis of the frozen RTL at ``N`` = 2 gives 58,715 cells, the twelve macros
-included (58,703 standard cells), with 18,467 flops, against the planned 48,000 cells and about 16,000
-flops. Most of the flops lie in units that ``N`` does not size (run record
+Synthesis of the RTL at ``N`` = 2 gives 58,853 cells, the twelve macros included,
+with 18,479 flops (commit bbd5b08), against the planned 48,000 cells and about
+16,000 flops. Most of the flops lie in units that ``N`` does not size (run record
 "Synthesis sizing of the restore window"):
 
 .. list-table::
@@ -591,9 +591,9 @@ cell count.
 Growth in layout
 ~~~~~~~~~~~~~~~~
 
-Synthesis at the RTL freeze gives 58,703 standard cells and 10,028 um2 (58,715
-cells with the twelve macros, as synthesis counts them). The routed A0 layout
-holds 87,512 cells and 14,199 um2 of placed logic, which is every instance of LEF
+Synthesis at the RTL freeze of release 1.0 gives 58,703 standard cells and
+10,028 um2 (58,715 cells with the twelve macros, as synthesis counts them). The
+routed A0 layout of release 1.0 holds 87,512 cells and 14,199 um2 of placed logic, which is every instance of LEF
 class CORE, so taps, end caps, tie cells, fill and decap are left out. ``make
 cell-classes`` sorts the cells of a final database by the step that placed them:
 

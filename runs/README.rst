@@ -500,3 +500,93 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - \-
      - \-
      - release_hashes.rst
+   * - handshake-1
+     - 87d23d8 (released RTL)
+     - own check ``make check-handshake``, first version (24 cases): 313 captures less than 943 ps after a change of the held data, the closest 0 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_round.rst
+   * - rate-1
+     - 87d23d8 and bbd5b08
+     - testbench ``restore_rate`` at N = 4 (``make bench-restore-rate``): 3.122 cycles a ray before, 3.000 after; N = 2 5.381 both
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_round.rst
+   * - a0-ab83ff8
+     - ab83ff8
+     - A0 flow to final timing in a clean clone (8 threads); sign-off command stopped, since hold missed on one port path
+     - +68.8 (flow)
+     - \-
+     - -3.6 (flow)
+     - \-
+     - 0 router violations
+     - \-
+     - repair_round.rst
+   * - ci-9533467
+     - ab83ff8 (commit 9533467)
+     - ``bash .ci/run``, clean clone, empty ``HOME``, 4 threads: 15 of 15 steps, placed netlists of A0 and the derivative proved equivalent
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_round.rst
+   * - handshake-2
+     - bbd5b08
+     - own check widened to 116 cases (six clock pairs, overlapping resets, stopped ``apb_pclk``): 11 fail on the commit before, all pass on bbd5b08, the closest capture 1,001 ps after a change
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_round.rst
+   * - b0-bbd5b08
+     - bbd5b08
+     - B0 ECO on A0's bbd5b08 layout: 220 changed cells, slew repair resized 172 hold delay cells; mended by commit cc04c1a (64 changed cells)
+     - +50.8 (flow)
+     - \-
+     - -11.7, then +2.6 (flow)
+     - \-
+     - 0 router violations
+     - \-
+     - repair_round.rst
+   * - compact-bbd5b08
+     - bbd5b08 (commits 664fb5a and 5f0618f)
+     - ``make compact`` from synthesis in a clean clone, at six threads and again at twelve: the same layout to the final timing; the closing ECO changed 14,023 cells and the router left 70,435 violations, so no ``7_eco`` layout; sign-off not run
+     - -147.8 (flow, before the ECO)
+     - \-
+     - +3.7 (flow, before the ECO)
+     - \-
+     - 70,435 router violations in the ECO
+     - \-
+     - repair_round.rst
+   * - signoff-10
+     - bbd5b08
+     - make signoff SIGNOFF_REVISIONS=a0 with --record in a clean clone, THREADS=8, 2 h 51 min: SIGNOFF PASS, 28 passed; own checks pass
+     - +50.8
+     - 0
+     - +5.5
+     - \-
+     - 0 (routing, DRC and LVS pass)
+     - 14,275.5
+     - repair_round.rst
+   * - signoff-b0-2
+     - bbd5b08
+     - make signoff SIGNOFF_REVISIONS=b0 with --record beside A0's command: stopped by the memory limit after 12 minutes (no verdict); its own checks passed on B0's layout
+     - +50.8 (flow)
+     - \-
+     - +2.6 (flow)
+     - \-
+     - 0 router violations (flow)
+     - 14,277.0 (own check)
+     - repair_round.rst

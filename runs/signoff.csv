@@ -6,20 +6,22 @@ chebec_rsu,bench_load_end_ns,3682
 chebec_rsu,bench_load_start_ns,1666
 chebec_rsu,bench_restore_cycles_per_ray,5.25
 chebec_rsu,bench_restore_outstanding,3
+chebec_rsu,bench_restore_rate_cycles_per_ray,5.396
+chebec_rsu,bench_restore_rate_outstanding,2
 chebec_rsu,bench_save_first_line_cycles,5
-chebec_rsu,cell_area_um2,14199.4
-chebec_rsu,core_area_um2,67058.3
-chebec_rsu,die_area_um2,69361
-chebec_rsu,excepted_endpoints,420
+chebec_rsu,cell_area_um2,14275.5
+chebec_rsu,core_area_um2,67075.5
+chebec_rsu,die_area_um2,69378.4
+chebec_rsu,excepted_endpoints,432
 chebec_rsu,exceptions,14
-chebec_rsu,hold_slack_ns,0.002497
+chebec_rsu,hold_slack_ns,0.005493
 chebec_rsu,max_delays_ns,15.943
 chebec_rsu,period_ns,0.943
-chebec_rsu,power_mw,81.4888
-chebec_rsu,setup_slack_ns,0.064322
-chebec_rsu,synth_cells,58703
-chebec_rsu,timed_endpoints,89763
-chebec_rsu,wire_length_um,1.42091e+06
+chebec_rsu,power_mw,81.5806
+chebec_rsu,setup_slack_ns,0.0508
+chebec_rsu,synth_cells,58841
+chebec_rsu,timed_endpoints,89789
+chebec_rsu,wire_length_um,1.4577e+06
 chebec_rsu_b0,b0_cells_changed,792
 chebec_rsu_b0,bench_full_save_cycles,773
 chebec_rsu_b0,bench_idle_end_ns,7243

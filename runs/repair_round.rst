@@ -1,0 +1,283 @@
+Repair round: APB read at release, restore rate at N = 4, crossings across resets, placed equivalence
+=====================================================================================================
+
+Four faults were mended together so that the design is laid out once for A0, B0
+and the compact derivative. Each of the first three has a test that failed on
+commit 87d23d8, the last commit before the repair, and passes after it. The RTL
+of this round is that of commit bbd5b08.
+
+APB read in the first cycle after the APB reset
+-----------------------------------------------
+
+``rsu_apb_regs`` loaded ``apb_prdata`` and ``apb_pslverr`` only in the setup
+phase, with its reset term first. A setup phase that ended at the edge that
+releases the APB synchronizer loaded 0, while ``apb_pready``, reset to 1, let the
+access phase complete at the next edge. A setup phase one edge earlier was
+extended by ``apb_pready`` low and then cleared by the reset term at the release
+edge. The response register now loads in the setup phase and in every wait
+state, ahead of the reset term. The ``reset_apb`` run reads ID and writes CTRL in
+both positions and checks the edges of the setup phase and the completion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - 87d23d8
+     - bbd5b08
+   * - ID read, setup phase ending at the release edge
+     - completed with 0x00000000 (fail)
+     - 0x52535501 at the next edge
+   * - ID read, setup phase one edge earlier
+     - completed with 0x00000000 (fail)
+     - 0x52535501 at the second edge
+   * - CTRL write in either position
+     - took effect
+     - took effect
+
+Restore rate at RESTORE_OUTSTANDING = 4 under push/pop traffic
+--------------------------------------------------------------
+
+The contexts were sized for a 21-cycle stay. The bank grants the second cycle of
+a push or pop ahead of a restore write-back, so a write-back can wait a cycle,
+and at N = 4 the seven contexts had no slack for it. They are now sized for 22
+cycles, ``(22N + 11) / 12``: 4, 6 and 8 at N = 2, 3 and 4. The bench's new
+``restore_rate`` run sends 160 three-read restores of depth 8 to rows 0 to 39 of
+every bank, returns each read 12 cycles after the port takes it, and keeps each
+bank's push/pop port (55% pushes) and word port busy on rows 40 to 63. ``make
+bench-restore-rate`` runs it at N = 4 and N = 2 (simulator, seed 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (cycles a ray, rays 21 to 160)
+     - 87d23d8
+     - bbd5b08
+   * - N = 4
+     - 3.122 (3.115 to 3.129 over nine seeds): fail
+     - 3.000 in every seed
+   * - N = 2
+     - 5.381
+     - 5.381 (5.396 in the sign-off bench's Verilator build)
+
+The figure times each ray at its last return plus the three edges of an
+unobstructed write-back. Timed at the completion edges alone, the repaired RTL
+gave 3.007 at N = 4 in four of nine seeds, because a write-back that waits one
+cycle moves its own completion without changing the rate and the window's ends
+pick that up. The run also fails when the completion edges lag the figure by more
+than one edge at each end of the window.
+
+Configuration crossings across a reset of one side
+--------------------------------------------------
+
+The sender of each crossing armed after its own reset on an acknowledge that read
+low only because its synchronizer had been reset, while the receiver could still
+hold the request from before the reset. The own check ``tests/handshake_tb.sv``
+(``make check-handshake``) sweeps resets of each side across a whole round of
+each crossing and fails on any capture less than 943 ps after a change of the
+held data. Its first version (24 cases, 300 ps, 2 ns and 4 ns resets of each side
+alone, 37 ps apart, at 943/5000 and 1200/700 ps) gave 313 such captures in 313
+placements on 87d23d8, the closest 0 ps after a change. The example of the fault,
+a 300 ps ``rst_n`` 7,252 ps after a status request, captured 388 ps after the
+reload.
+
+Three designs of the repair were tried before the one that is built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Outcome
+   * - Receiving half also reset by a copy of the sender's reset, its take gated
+       by that copy's asynchronous output
+     - the first check failed with 29 captures (apb_pclk faster than clk, the
+       receiver armed on its own synchronizer's reset value); a review of the
+       plan also showed that the asynchronous gate reaches the D inputs of the
+       CTRL copy and the counter snapshot, which this reset does not clear, so
+       an assertion close to a take edge could leave them metastable
+   * - The same, arming only on a low sampled after the reset
+     - the first check passed; not kept because of the asynchronous gate
+   * - Gate removed, the receiver passing one round after any reset, the sender
+       running its first round with the held data unchanged
+     - the first check passed; the widened check below failed 11 of 116 cases
+       (971 captures under 943 ps, the closest 0 ps), because the sender's
+       acknowledge synchronizer still reset to idle and the two sides ran a
+       phase apart after the sender's reset
+   * - As above, with the senders' acknowledge synchronizers reset to busy
+       (commit bbd5b08)
+     - 116 of 116 cases pass
+
+The widened check adds short and long resets at 943/700, 943/1400, 943/500 and
+2000/700 ps, overlapping resets of both sides, and resets while ``apb_pclk`` is
+stopped, with ``apb_presetn`` pulsed or held for 1 us. On bbd5b08 it ends:
+
+.. code-block:: text
+
+   HANDSHAKE PASS: 116 cases, 45280 placements, 286459 captures, none within 943 ps of a change
+   handshake: longest from the rise of apb_presetn to the core taking CTRL at the rated clocks: 57808 ps, 11.56 apb_pclk cycles
+
+The closest capture came 1,001 ps after a change, at 943/500 ps, where a normal
+round's two receiving edges give 1,000 ps. ``make check-handshake-selftest``
+forces the two reset copies high, which takes the receiving halves out of the
+sender's reset, and the check then fails (194 captures under 943 ps at
+1200/700 ps), as it must. The check runs the RTL in the simulator with forced
+counter inputs; it was not run on a netlist, and no save or restore traffic runs
+through the unit in it.
+
+Equivalence of the placed netlist
+---------------------------------
+
+The placement stage writes ``3_place.v``, and ``make equivalence`` proves it
+against the RTL with ``scan_en`` at 0 and ``scan_out`` taken off both sides. On
+commit ab83ff8's RTL both placed netlists proved equivalent (A0 in 30 s, the
+derivative in 21 s; the equivalence checker dropped the 7,856 and 7,027 tap cells, which have no
+function). CI at commit 9533467 (clean clone, empty ``HOME``, ``THREADS=4``)
+passed 15 of 15 steps in about 15 minutes, the mutants 2 of 2 items.
+
+Layouts of the repaired RTL
+---------------------------
+
+A0 was first laid out on commit ab83ff8's RTL (an intermediate design of the
+crossing repair) in a clean clone, with ``make signoff THREADS=8
+SIGNOFF_REVISIONS=a0``. Its final timing missed hold at one endpoint, and the
+sign-off command was stopped before it ended:
+
+.. code-block:: text
+
+   final: 88442 cells, 12570 SLVT (14.2%)
+   timing: func ss setup slack 68.8 ps, hold slack -3.3 ps
+   timing: func ff setup slack 232.6 ps, hold slack -3.6 ps
+
+The endpoint was ``u_mem_if.return_data[174]`` through its scan input, fed from
+``scan_in[12]`` by the input buffer and two inverters of setup repair, with the
+capturing flop's clock 30 ps later than the port's reference register. The
+router's timer had put every FF hold endpoint at 10.0 ps or more after the
+global-route repair, so it read this port path at least 13.6 ps better than the
+final timing, the kind of miscorrelation at port paths that
+``hold_correlation.rst`` records. On commit bbd5b08's RTL the same flow gave
+setup +50.8 ps, hold +15.9 ps at SS and +5.5 ps at FF (87,393 cells), so no
+setting was changed. A0's hold closure at the ports still rests on that margin
+of the router's timer, which is not tied to the final timing.
+
+B0's ECO on that A0 layout first gave:
+
+.. code-block:: text
+
+   eco_b0: 220 changed cells, 0.25% of 87393, budget 2621
+   timing: func ss setup slack 50.8 ps, hold slack -12.8 ps
+   timing: func ff setup slack 218.8 ps, hold slack -11.7 ps
+
+Its slew repair had resized 198 cells, 172 of them hold delay cells
+(``HB1xp67`` and ``HB2xp67``) turned into buffers. One, ``HB2xp67`` on the
+scan-in path of ``g_bank[0].u_bank.word_head_data[109]``, whose input was at
+111.2 ps against the 110 ps limit, became ``BUFx2_ASAP7_75t_SL``, and the
+endpoint fell to -11.7 ps at FF; ``trv_b2_word_wdata[79]`` lost its delay cell
+the same way (-0.6 ps). The ECO repairs hold only from the routed layout's own
+lists, which were timed before those changes. Commit cc04c1a keeps every delay
+cell through slew repair and gives each one that drives a pin over the limit a
+``BUFx2_ASAP7_75t_L`` after it (nine in B0). Two intermediate trials are not
+kept: delay cells held without the buffers left two pins at 113.2 ps, and the
+largest delay cell (``HB4xp67``) in their place made them 117.7 ps, since every
+delay cell has the same weak drive. With cc04c1a:
+
+.. code-block:: text
+
+   eco_b0: 10219 hold delay cells kept through slew repair
+   eco_b0: 9 delay cell outputs over the slew limit given a BUFx2_ASAP7_75t_L
+   eco_b0: 64 changed cells, 0.07% of 87393, budget 2621
+   timing: func ss setup slack 50.8 ps, hold slack 12.2 ps
+   timing: func ff setup slack 219.0 ps, hold slack 2.6 ps
+
+and no pin over 110 ps at either corner in the flow's timing.
+
+The compact derivative on the repaired RTL
+------------------------------------------
+
+``make compact`` in the same clean clone (commit 664fb5a, then 5f0618f, whose
+changes to ``flow/eco.tcl`` leave the derivative's ECO commands as in release
+1.1) rebuilt the derivative from synthesis twice, at six and at twelve threads.
+Both builds gave the same layout up to the final timing, which is much further
+from closure than release 1.1's (-65.0 ps before its closing ECO):
+
+.. code-block:: text
+
+   final: 111352 cells, 27635 SLVT (24.8%)
+   timing: func ss setup slack -147.8 ps, hold slack 11.9 ps
+   timing: func ff setup slack 170.1 ps, hold slack 3.7 ps
+
+The worst endpoints are the fetch-order tracker's one-hot issue register and
+pending bits (``issue_hot_q[199]`` -147.8 ps, ``issue_hot_q[215]`` -143.2 ps,
+``pending[77]`` -124.9 ps), inside its fence in the row gap, with one bank word
+read register among them (``g_bank[1].u_bank.word_rdata[231]``, -123.1 ps). The
+closing ECO then changed 14,023 cells (11,821 resized, 2,178 added), twice
+release 1.1's, and the router left about 70,000 violations, so the stage stopped
+and no ``7_eco`` layout exists:
+
+.. code-block:: text
+
+   eco: routed layout at the ECO's figures, ss setup slack -125.2 ps, hold slack 11.9 ps
+   eco: after setup repair, ss setup slack -102.1 ps, hold slack 11.4 ps
+   eco: 70435 router violations after call 6
+   eco: 14023 changed cells, 12.59% of 111352, budget 111352
+
+With the delay cells held through slew repair (commit cc04c1a, six threads) it
+left 69,777 violations with the same number of changed cells. The twelve-thread
+build was stopped at its ECO, which had failed the same way twice. The derivative
+therefore has no layout of the repaired RTL, and its sign-off command was not
+run on one. Its released layout (release 1.1, RTL of commit 77b04ff) stands, with
+the misses listed for it. Why the same outline and settings now end 83 ps further
+from closure at the tracker was not found; the netlist differs only in the
+configuration registers and the two new reset synchronizers.
+
+Sign-off runs
+-------------
+
+The new layouts move the figures of ``runs/signoff.csv`` by more than the record
+check's 2% (B0's changed-cell count among them), so each revision ran once with
+``--record``. A clean clone of commit bbd5b08, ``build/`` linked to an empty
+folder, ran ``make signoff THREADS=8 SIGNOFF_REVISIONS=a0
+SIGNOFF_A0_ARGS=--record`` from 05:10 UTC. The flow gave the figures above, and
+the command ran from 05:17 to 08:08 UTC (2 h 51 min; mutants at 69 minutes, DRC
+at 65, then the timing audits):
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed, 1176 s
+   PASS  mutants      2 of 2 items passed, 4148 s
+   SIGNOFF PASS chebec_rsu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +50.8 ps at SS, hold +15.9 ps at SS and +5.5 ps at FF, data
+transition 128.6 ps at SS (at most 150), port registers within 20.5, 18.4 and
+17.7 ps of their mean at SS, TT and FF, 81.58 mW at the workload, static IR drop
+0.51%, 87,409 placed cells and 14,275.5 um2, 0 router violations, DRC and LVS
+pass, coverage 100% of lines and branches, mutants 93.3% and 85% of control. The
+own checks passed on the same layout: scan shift, four-state reset on RTL and
+netlist, floorplan (utilization 49.46%), cells (SLVT 15.4% of 87,409, hold
+buffers 3.60% of cell area), clock tree (``clk`` 393.9 to 439.0 ps at SS, skew
+45.1 ps, transition 65.6 ps; macro clock pins 67.1 to 85.4 ps ahead at FF) and
+idle power (13.3% of full load).
+
+Five mutants survived: 10, 96 and 100 of the coarse gate enables and 91, as
+before, and a new one, 8, which holds ``status_receive_rst_n`` at 1 so that the
+APB side's receiving half is never reset. Its fault is a capture of changing
+data, which the testbench's zero-delay runs cannot show at the ports. The own
+check ``make check-handshake`` shows that kind of fault, as its selftest does,
+but it is not a bench of the sign-off command. No better bench test was written,
+and the mutant stays a listed survivor.
+
+B0's command (signoff-b0-2, ``make signoff THREADS=8 SIGNOFF_REVISIONS=b0
+SIGNOFF_B0_ARGS=--record``) started at 06:27 UTC beside A0's, the derivative's
+ECO and two runs of other clones, and the machine's memory limit stopped it at
+06:39:
+
+.. code-block:: text
+
+   Out of memory: Killed process 22021 (python3) total-vm:18423860kB, anon-rss:14464800kB
+
+Its own checks had run beside it and passed on B0's layout: scan shift,
+four-state reset, floorplan (49.47%), cells (SLVT 15.4% of 87,447, hold buffers
+3.60%), clock tree (the same tree as A0's), idle power (13.3%) and the frozen grid
+and macros. The clone had by then been pulled to commit 5f0618f, so the second
+command (signoff-b0-3, the same with ``SIGNOFF_JOBS=6``, from 08:22 UTC with
+nothing else heavy on the machine) rebuilt B0's layout first, which gave the same
+``7_b0.def`` as before (SHA-256 ``aca81d84…``). It had not ended when these
+records were written.
