@@ -114,6 +114,11 @@ stopped, with ``apb_presetn`` pulsed or held for 1 us. On bbd5b08 it ends:
 
    HANDSHAKE PASS: 116 cases, 45280 placements, 286459 captures, none within 943 ps of a change
    handshake: longest from the rise of apb_presetn to the core taking CTRL at the rated clocks: 57808 ps, 11.56 apb_pclk cycles
+   handshake: longest from the rise of rst_n to the core taking CTRL at the rated clocks: 63806 ps, 12.76 apb_pclk cycles
+
+The last two lines bear out the interface's bound of 16 ``apb_pclk`` cycles from
+the release of either reset to the core's CTRL copy (the check prints the second line from the commit after
+d9a3219 on; the RTL is bbd5b08's).
 
 The closest capture came 1,001 ps after a change, at 943/500 ps, where a normal
 round's two receiving edges give 1,000 ps. ``make check-handshake-selftest``

@@ -189,6 +189,7 @@ module handshake_tb;
   int late_ctrl_writes = 0;
   string failed_cases [$];
   longint rated_ctrl_after_apb_reset_ps = 0;
+  longint rated_ctrl_after_core_reset_ps = 0;
 
   // Held data and capture records
   longint change_ps [2] = '{0, 0};
@@ -512,6 +513,7 @@ module handshake_tb;
     bit stopped = disturbance.kind == STOPPED_PULSE || disturbance.kind == STOPPED_HOLD;
     bit apb_reset = disturbance.kind == BOTH_RESETS || !disturbance.core_reset;
     bit one_side_apb = disturbance.kind == ONE_SIDE && !disturbance.core_reset;
+    bit one_side_core = disturbance.kind == ONE_SIDE && disturbance.core_reset;
     string name = case_title(clocks, disturbance, crossing);
 
     start_case(name, clk_ps, apb_ps, crossing, round_ps);
@@ -606,7 +608,7 @@ module handshake_tb;
         unrecovered++;
         $display("handshake: %s placement %0d: %s not delivered again after the reset", name, k,
                  recovered[CTRL_CROSSING] ? "counter snapshot" : "CTRL");
-      end else if (one_side_apb && recovered_ps[CTRL_CROSSING] - release_ps > longest_ctrl_ps) begin
+      end else if ((one_side_apb || one_side_core) && recovered_ps[CTRL_CROSSING] - release_ps > longest_ctrl_ps) begin
         longest_ctrl_ps = recovered_ps[CTRL_CROSSING] - release_ps;
       end
 
@@ -630,6 +632,13 @@ module handshake_tb;
                name, longest_ctrl_ps, real'(longest_ctrl_ps) / apb_ps);
       if (clk_ps == 943 && apb_ps == 5000 && longest_ctrl_ps > rated_ctrl_after_apb_reset_ps) begin
         rated_ctrl_after_apb_reset_ps = longest_ctrl_ps;
+      end
+    end
+    if (one_side_core) begin
+      $display("handshake: %s: longest from the rise of rst_n to the core taking CTRL: %0d ps, %0.2f cycles",
+               name, longest_ctrl_ps, real'(longest_ctrl_ps) / apb_ps);
+      if (clk_ps == 943 && apb_ps == 5000 && longest_ctrl_ps > rated_ctrl_after_core_reset_ps) begin
+        rated_ctrl_after_core_reset_ps = longest_ctrl_ps;
       end
     end
     if (stopped) begin
@@ -734,6 +743,9 @@ module handshake_tb;
     $write("handshake: longest from the rise of apb_presetn to the core taking CTRL at the rated clocks: ");
     $display("%0d ps, %0.2f apb_pclk cycles", rated_ctrl_after_apb_reset_ps,
              real'(rated_ctrl_after_apb_reset_ps) / 5000.0);
+    $write("handshake: longest from the rise of rst_n to the core taking CTRL at the rated clocks: ");
+    $display("%0d ps, %0.2f apb_pclk cycles", rated_ctrl_after_core_reset_ps,
+             real'(rated_ctrl_after_core_reset_ps) / 5000.0);
     if (total_violations == 0 && total_unknown_takes == 0 && empty_cases == 0 && unrecovered_placements == 0
         && late_ctrl_writes == 0) begin
       $display("HANDSHAKE PASS: %0d cases, %0d placements, %0d captures, none within %0d ps of a change", total_cases,
