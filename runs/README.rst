@@ -590,3 +590,13 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - 0 router violations (flow)
      - 14,277.0 (own check)
      - repair_round.rst
+   * - hashes-6
+     - 77b04ff (release 1.0 from commit 5d1e9d5, check at commit d9a3219)
+     - ``make check-release-hashes``, now building release 1.0 from its own commit in ``build/release_source``: 8 of 8 files equal release 1.0's
+     - +64.3 (flow)
+     - \-
+     - +2.5, +0.9 (flow)
+     - \-
+     - \-
+     - \-
+     - release_hashes.rst

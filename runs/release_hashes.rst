@@ -97,7 +97,13 @@ linked to a folder emptied for that run, on a machine with no earlier build),
 it rebuilt both from synthesis and passed 8 of 8 (run hashes-5, 19:58 to 20:07
 UTC on 24 December 2026, eight threads), with A0's final timing at +64.3 ps of
 setup and +2.5 ps of hold at FF and B0's at +64.3 and +0.9 ps, as in signoff-9.
-On its bad input, the stand-in
+After the repair round changed the RTL, ``make check-release-hashes`` builds
+release 1.0 from its own commit: it extracts 5d1e9d5 with ``git archive`` into
+``build/release_source`` and runs ``make gds final-timing b0 THREADS=8`` there.
+At commit d9a3219 it rebuilt both from synthesis and passed 8 of 8 (run hashes-6,
+08:27 to 08:35 UTC on 25 December 2026, beside B0's sign-off command), with
+release 1.0's final timing (A0 +64.3 ps of setup and +2.5 ps of hold at FF, B0
++64.3 and +0.9 ps). On its bad input, the stand-in
 flow folder ``tests/cases/release_flow`` with
 ``tests/cases/release_hashes_altered.csv``, it fails with ``7_b0.v differs``.
 
