@@ -125,7 +125,8 @@ in this priority:
 
 The bank stores the claimed row at the save's accepting edge. It holds everything
 but the first two classes in the next cycle, and from the cycle after the save's
-dispatch until the save read. An older request on another row runs in those cycles
+dispatch until the save read, so a restore to another row of the bank completes
+while the save waits in the command port register (section "Restore path"). An older request on another row runs in those cycles
 only when it stands at the head of a port whose skid register holds an older
 request on the saved row, because each port is served in order. A push reads and
 writes its stack row in two consecutive cycles as a locked pair, and the ring flops
