@@ -231,7 +231,16 @@ therefore has no layout of the repaired RTL, and its sign-off command was not
 run on one. Its released layout (release 1.1, RTL of commit 77b04ff) stands, with
 the misses listed for it. Why the same outline and settings now end 83 ps further
 from closure at the tracker was not found; the netlist differs only in the
-configuration registers and the two new reset synchronizers.
+configuration registers and the two new reset synchronizers. One lead was read
+but not followed up: the worst path, from ``trv_fetch_issue_slot[3]`` through the
+slot decode to ``issue_hot_q[199]``, carries twelve cells of hold repair (nine
+delay cells, ``HB2xp67`` to ``HB4xp67``, and three that slew repair made into
+buffers), 627 ps of its 778 ps, and its capturing flop's
+clock arrives 68 ps after the port's reference register (523.5 against 455.8 ps
+at SS), so hold repair on the tracker's input paths, not the logic, sets this
+miss. ``pending[77]`` has three such cells. The bank path
+(``word_rdata[231]``) is of another kind: its capturing clock is 68 ps earlier
+than its launching one.
 
 Sign-off runs
 -------------
