@@ -600,3 +600,13 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - \-
      - \-
      - release_hashes.rst
+   * - signoff-b0-3
+     - bbd5b08 (clone at commit 5f0618f)
+     - make signoff SIGNOFF_REVISIONS=b0 with --record, SIGNOFF_JOBS=6, 2 h 50 min: SIGNOFF PASS, 29 passed; own checks pass; 64 changed cells
+     - +50.8
+     - 0
+     - +2.6
+     - \-
+     - 0 (routing, DRC and LVS pass)
+     - 14,277.0
+     - repair_round.rst

@@ -293,5 +293,19 @@ four-state reset, floorplan (49.47%), cells (SLVT 15.4% of 87,447, hold buffers
 and macros. The clone had by then been pulled to commit 5f0618f, so the second
 command (signoff-b0-3, the same with ``SIGNOFF_JOBS=6``, from 08:22 UTC with
 nothing else heavy on the machine) rebuilt B0's layout first, which gave the same
-``7_b0.def`` as before (SHA-256 ``aca81d84…``). It had not ended when these
-records were written.
+``7_b0.def`` as before (SHA-256 ``aca81d84…``). The command ran from 08:23 to
+11:13 UTC (DRC at 38 minutes, mutants at 40, then the timing audits):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 283 s
+   PASS  mutants      2 of 2 items passed, 2390 s
+   SIGNOFF PASS chebec_rsu_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +50.8 ps at SS, hold +12.2 ps at SS and +2.6 ps at FF with
+10 ps of uncertainty, data transition 109.7 ps at SS (at most 110), port
+registers within 20.5, 18.4 and 17.7 ps, 81.58 mW, IR drop 0.51%, 87,447 placed
+cells and 14,277.0 um2, 64 changed cells by sign-off's count, ports, logic, clock
+tree, pins and outline unchanged, 0 router violations, DRC and LVS pass, coverage
+100% and 100%, mutants 93.3% and 85%. The own checks passed again on the same
+layout, the frozen grid and macros among them.

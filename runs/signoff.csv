@@ -22,7 +22,7 @@ chebec_rsu,setup_slack_ns,0.0508
 chebec_rsu,synth_cells,58841
 chebec_rsu,timed_endpoints,89789
 chebec_rsu,wire_length_um,1.4577e+06
-chebec_rsu_b0,b0_cells_changed,792
+chebec_rsu_b0,b0_cells_changed,64
 chebec_rsu_b0,bench_full_save_cycles,773
 chebec_rsu_b0,bench_idle_end_ns,7243
 chebec_rsu_b0,bench_idle_start_ns,4414
@@ -30,20 +30,22 @@ chebec_rsu_b0,bench_load_end_ns,3682
 chebec_rsu_b0,bench_load_start_ns,1666
 chebec_rsu_b0,bench_restore_cycles_per_ray,5.25
 chebec_rsu_b0,bench_restore_outstanding,3
+chebec_rsu_b0,bench_restore_rate_cycles_per_ray,5.396
+chebec_rsu_b0,bench_restore_rate_outstanding,2
 chebec_rsu_b0,bench_save_first_line_cycles,5
-chebec_rsu_b0,cell_area_um2,14207.3
-chebec_rsu_b0,core_area_um2,67058.3
-chebec_rsu_b0,die_area_um2,69361
-chebec_rsu_b0,excepted_endpoints,420
+chebec_rsu_b0,cell_area_um2,14277
+chebec_rsu_b0,core_area_um2,67075.5
+chebec_rsu_b0,die_area_um2,69378.4
+chebec_rsu_b0,excepted_endpoints,432
 chebec_rsu_b0,exceptions,14
-chebec_rsu_b0,hold_slack_ns,0.000914
+chebec_rsu_b0,hold_slack_ns,0.002617
 chebec_rsu_b0,max_delays_ns,15.943
 chebec_rsu_b0,period_ns,0.943
-chebec_rsu_b0,power_mw,81.5156
-chebec_rsu_b0,setup_slack_ns,0.064324
-chebec_rsu_b0,synth_cells,58703
-chebec_rsu_b0,timed_endpoints,89763
-chebec_rsu_b0,wire_length_um,1.42268e+06
+chebec_rsu_b0,power_mw,81.5805
+chebec_rsu_b0,setup_slack_ns,0.050812
+chebec_rsu_b0,synth_cells,58841
+chebec_rsu_b0,timed_endpoints,89789
+chebec_rsu_b0,wire_length_um,1.45776e+06
 chebec_rsu_compact,bench_full_save_cycles,773
 chebec_rsu_compact,bench_idle_end_ns,7243
 chebec_rsu_compact,bench_idle_start_ns,4414
