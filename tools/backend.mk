@@ -41,6 +41,9 @@ SKEW_TIMING := $(FLOW_DIR)/skew_timing/timing.txt
 # The tree builder trades skew for slack unless bounded. 40 ps keeps port registers inside the
 # specification's 30 ps of the mean, and 60 ps of aim holds the clock transition under 80 ps at SS.
 CTS_ARGS ?= -max_skew 40 -max_slew 60
+# CTS_GATE_WINDOW, where a variant sets it, balances each coarse clock gate's registers to within that
+# many ps of the register mean after the tree is built (flow/cts.tcl).
+CTS_GATE_WINDOW ?=
 
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -98,7 +101,7 @@ final-image: $(FINAL_IMAGE)
 
 # Content checksums of each stage's inputs
 $(FLOW_DIR)/cts.sum: $(PLACE_DEF) FORCE
-	$(call content_sum,$(PLACE_DB) $(FUNC_SDC) flow/cts.tcl,cts_args=$(CTS_ARGS) $(LAYOUT_SETTINGS))
+	$(call content_sum,$(PLACE_DB) $(FUNC_SDC) flow/cts.tcl,cts_args=$(CTS_ARGS)$(if $(CTS_GATE_WINDOW), gate_window=$(CTS_GATE_WINDOW)) $(LAYOUT_SETTINGS))
 
 $(FLOW_DIR)/repair.sum: $(CTS_DEF) FORCE
 	$(call content_sum,$(CTS_DB) $(FUNC_SDC) flow/repair.tcl flow/ports.tcl flow/slew.tcl,$(LAYOUT_SETTINGS))
@@ -139,7 +142,7 @@ $(FLOW_DIR)/b0_gds.sum: $(B0_DEF) FORCE
 
 # Clock tree, macro clock branch and port registers
 $(CTS_DEF): $(FLOW_DIR)/cts.sum
-	$(call run_layout,flow/cts.tcl,4_cts,cts,CTS_ARGS="$(CTS_ARGS)")
+	$(call run_layout,flow/cts.tcl,4_cts,cts,CTS_ARGS="$(CTS_ARGS)" $(if $(CTS_GATE_WINDOW),GATE_WINDOW=$(CTS_GATE_WINDOW)))
 
 # Repair after the tree at both corners
 $(REPAIR_DEF): $(FLOW_DIR)/repair.sum
@@ -218,7 +221,7 @@ b0-exposure:
 # Closing ECO of a derivative on its own routed layout, its parasitics, timing and GDS
 $(FLOW_DIR)/eco.sum: $(FINAL_TIMING) FORCE
 	$(call content_sum,$(FINAL_DB) $(FINAL_SPEF) $(FUNC_SDC) $(wildcard $(FLOW_DIR)/final_reports/*_ends.txt) \
-	  flow/eco.tcl flow/ports.tcl flow/slew.tcl,$(LAYOUT_SETTINGS) $(ECO_SETTINGS))
+	  flow/eco.tcl flow/ports.tcl flow/slew.tcl flow/hold_trim.tcl,$(LAYOUT_SETTINGS) $(ECO_SETTINGS))
 
 $(FLOW_DIR)/eco_spef.sum: $(ECO_DEF) FORCE
 	$(call content_sum,$(ECO_DEF) flow/extract.tcl,)
