@@ -54,6 +54,13 @@ LAYOUT_SETTINGS += PLACE_KEEP_RESIZE=$(PLACE_KEEP_RESIZE) SPEND_SLACK=$(SPEND_SL
   SLEW_BUFFERS_ONLY=1 PLACE_MAX_TRANSITION=$(PLACE_MAX_TRANSITION) RELAX_MAX_TRANSITION=$(RELAX_MAX_TRANSITION) \
   RELAX_SLEW_MARGIN=$(RELAX_SLEW_MARGIN) MAX_TRANSITION=$(MAX_TRANSITION) PLACE_DENSITY=$(PLACE_DENSITY)
 
+# Clock tree
+# On commit bbd5b08's netlist the tree builder clocked the fetch-order tracker's gated subtree 17 to
+# 19 ps after the register mean, and mending its port registers one at a time made it later still, to
+# 417 port registers outside 30 ps; hold repair on their input paths then cost up to 627 ps of setup.
+# Each coarse gate's registers are balanced to 10 ps of the mean before the port registers are mended.
+CTS_GATE_WINDOW := 10
+
 # Routing
 # Global routing keeps A0's reserve on M2 but half of it on M3 to M7. With A0's reserve the repaired
 # design failed global routing at the word channel of bank 2 (3,956 nets on 3,766 tracks).
@@ -68,9 +75,12 @@ LAYOUT_SETTINGS += ROUTE_LAYER_ADJUSTMENTS=$(ROUTE_LAYER_ADJUSTMENTS)
 # cells, and the router left 14,316 violations where it routed only their nets among the others, so
 # every signal wire is routed anew, and the nets of what the router leaves are taken up and routed
 # again. The scan outputs' old buffers, which drive nothing after stitching, go in the same step
-# (runs/compact_closure.rst).
+# (runs/compact_closure.rst). Before any repair, hold cells on the paths under the setup aim are
+# taken out where every pin that they drove keeps 12 ps of hold slack (flow/hold_trim.tcl): on a
+# layout of commit bbd5b08's RTL with the balanced tree, the worst port paths carried ten hold cells
+# and 160 ps of hold slack at FF while they missed setup by 78 ps (runs/repair_round.rst).
 ECO_SETTINGS := START_HOLD_UNCERTAINTY=10 ECO_HOLD_UNCERTAINTY=10 ECO_SLEW_MARGIN=5 SLEW_BUFFERS_ONLY=1 \
-  ECO_SETUP_MARGIN=45 ECO_REMOVE_DEAD=1 ECO_REROUTE_ALL=1
+  ECO_SETUP_MARGIN=45 ECO_REMOVE_DEAD=1 ECO_REROUTE_ALL=1 ECO_TRIM_HOLD=12
 
 # Power recovery on the routed ECO layout
 # SLVT cells whose worst setup slack at SS is 20 ps or more, and whose output nets stay under 80% of

@@ -179,6 +179,102 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
+# Balance each coarse gate's subtree against the register mean
+# The tree builder joins a gated subtree to the trunk by its gate, and weighs its depth only coarsely,
+# so a whole gated subtree can come out later or earlier than the rest. Single registers cannot mend
+# that: moved up past their leaf buffers, they load the buffers above and the subtree grows later
+# still. Where the registers behind a gate lie more than GATE_WINDOW ps from the mean at both corners,
+# on the same side, the gate is taken up one level of the tree, or a delay buffer goes ahead of it, and
+# the change is kept only if it brings the subtree nearer the mean. The step runs only where the
+# settings give GATE_WINDOW.
+proc gate_gaps {gate} {
+  set sinks [lsort -unique [clock_sinks [[$gate findITerm GCLK] getNet]]]
+  set step [expr {max(1, [llength $sinks] / 48)}]
+  set gaps {}
+  foreach corner {ss ff} {
+    set mean [mean_clock_arrival clk $corner]
+    set values {}
+    for {set i 0} {$i < [llength $sinks]} {incr i $step} {
+      set iterm [[lindex $sinks $i] findITerm CLK]
+      if {$iterm eq "NULL"} continue
+      set latency [lindex [clock_latency [$iterm getName] $corner] 1]
+      if {$latency ne ""} { lappend values $latency }
+    }
+    lappend gaps [expr {[llength $values] ? [mean $values] - $mean : 0.0}]
+  }
+  return $gaps
+}
+proc gate_report {gates label} {
+  foreach gate $gates {
+    lassign [gate_gaps $gate] ss ff
+    puts [format "cts: %s, gate %s registers %+.1f ps (ss), %+.1f ps (ff) from the mean" $label [$gate getName] $ss $ff]
+  }
+}
+if {[info exists ::env(GATE_WINDOW)]} {
+  set gate_window $::env(GATE_WINDOW)
+  gate_report $coarse_gates "tree"
+  foreach gate $coarse_gates {
+    for {set move 0} {$move < 6} {incr move} {
+      lassign [gate_gaps $gate] ss ff
+      set worst [expr {abs($ss) > abs($ff) ? $ss : $ff}]
+      if {$ss > $gate_window && $ff > $gate_window} {
+        # Late: feed the gate from the net ahead of its driver
+        set clk [$gate findITerm CLK]
+        set net [$clk getNet]
+        if {[$net isDoNotTouch]} break
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set upper_inst [$driver getInst]
+        if {![string match BUF* [[$upper_inst getMaster] getName]]} break
+        set upper [[$upper_inst findITerm A] getNet]
+        $clk disconnect
+        $clk connect $upper
+        estimate_parasitics -placement
+        lassign [gate_gaps $gate] new_ss new_ff
+        set new_worst [expr {abs($new_ss) > abs($new_ff) ? $new_ss : $new_ff}]
+        if {abs($new_worst) >= abs($worst)} {
+          $clk disconnect
+          $clk connect $net
+          estimate_parasitics -placement
+          break
+        }
+        puts [format "cts: gate %s taken up past %s" [$gate getName] [$upper_inst getName]]
+        # A buffer that fed the gate alone now drives nothing, and goes
+        if {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+          puts "cts: [$upper_inst getName] drove the gate alone and is taken out"
+          odb::dbInst_destroy $upper_inst
+          odb::dbNet_destroy $net
+          estimate_parasitics -placement
+        }
+      } elseif {$ss < -$gate_window && $ff < -$gate_window} {
+        # Early: a delay buffer ahead of the gate
+        set clk [$gate findITerm CLK]
+        set added [insert_buffer -buffer_cell $delay_cell -load_pins [list [$clk getName]] \
+          -location [microns {*}[$gate getLocation] $dbu] -buffer_name gate_clock_delay -net_name gate_clock_delay]
+        set added [$block findInst [get_full_name $added]]
+        estimate_parasitics -placement
+        lassign [gate_gaps $gate] new_ss new_ff
+        set new_worst [expr {abs($new_ss) > abs($new_ff) ? $new_ss : $new_ff}]
+        if {abs($new_worst) >= abs($worst)} {
+          set added_net [$clk getNet]
+          $clk disconnect
+          $clk connect [[$added findITerm A] getNet]
+          odb::dbInst_destroy $added
+          odb::dbNet_destroy $added_net
+          estimate_parasitics -placement
+          break
+        }
+        puts [format "cts: gate %s delayed by %s" [$gate getName] [$added getName]]
+      } else {
+        break
+      }
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  gate_report $coarse_gates "balanced"
+}
+
 # How far each macro clock pin runs ahead of the register mean
 proc macro_offsets {pins corner} {
   set mean [mean_clock_arrival clk $corner]

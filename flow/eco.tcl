@@ -91,6 +91,15 @@ puts "$label: slew margin $slew_margin%"
 remove_fillers
 global_route -start_incremental
 
+# Take out hold cells beyond the hold need of failing paths, where the settings give a guard
+if {[info exists ::env(ECO_TRIM_HOLD)]} {
+  source flow/hold_trim.tcl
+  trim_hold_cells $block $::env(START_TIMING)/func_ss_max_ends.txt $::env(ECO_SETUP_MARGIN) $::env(ECO_TRIM_HOLD) $label
+  foreach corner {ss ff} {
+    puts "$label: after hold cells taken out, $corner setup slack [worst_slack max $corner] ps, hold slack [worst_slack min $corner] ps"
+  }
+}
+
 # Keep the hold delay cells as they are through slew repair, where the settings ask for it
 # Slew repair would resize a delay cell into a faster buffer and take away the hold delay that it
 # was placed for, and the ECO repairs hold only on the routed layout's own lists. In B0 on commit

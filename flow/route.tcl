@@ -86,11 +86,21 @@ if {$global_stage} {
   puts "route: [hold_port_buffers 1] port buffers held in setup repair"
   repair_timing -setup -setup_margin $setup_margin
   restore_transition $slew_margin $cap_margin $setup_margin
+  puts "route: after setup repair, ss setup slack [worst_slack max ss] ps, ff hold slack [worst_slack min ff] ps"
   hold_port_buffers 0
   repair_timing -hold -hold_margin $hold_margin
+  puts "route: after hold repair, ss setup slack [worst_slack max ss] ps, ff hold slack [worst_slack min ff] ps"
+  # Where the settings repair slew after hold, setup is repaired again before the second hold repair:
+  # on the derivative's layout of commit bbd5b08 that slew repair took setup from +21.0 to -118.9 ps,
+  # with buffer chains on the tracker's clock gate enable, and a setup repair after it brought +12.5.
   if {[info exists ::env(SLEW_AFTER_HOLD)]} {
     repair_slew $slew_margin $cap_margin
+    puts "route: after slew repair, ss setup slack [worst_slack max ss] ps, ff hold slack [worst_slack min ff] ps"
+    hold_port_buffers 1
+    repair_timing -setup -setup_margin $setup_margin
+    hold_port_buffers 0
     repair_timing -hold -hold_margin $hold_margin
+    puts "route: after setup and hold repair again, ss setup slack [worst_slack max ss] ps, ff hold slack [worst_slack min ff] ps"
   }
   keep_port_buffers route
   detailed_placement
@@ -100,6 +110,8 @@ if {$global_stage} {
   foreach corner {ss ff} {
     puts "route: $corner after repair, setup slack [worst_slack max $corner] ps, hold slack [worst_slack min $corner] ps"
   }
+  report_checks -path_delay max -scenes ss -group_path_count 12 -fields {slew capacitance fanout} > $reports/setup_ss.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 8 -fields {slew capacitance fanout} > $reports/hold_ff.rpt
   report_tns -max
   report_tns -min
   report_wire_length -summary -global_route
