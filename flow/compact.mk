@@ -79,8 +79,10 @@ LAYOUT_SETTINGS += ROUTE_LAYER_ADJUSTMENTS=$(ROUTE_LAYER_ADJUSTMENTS)
 # taken out where every pin that they drove keeps 12 ps of hold slack (flow/hold_trim.tcl): on a
 # layout of commit bbd5b08's RTL with the balanced tree, the worst port paths carried ten hold cells
 # and 160 ps of hold slack at FF while they missed setup by 78 ps (runs/repair_round.rst).
+# The ECO reads its constraints after the extracted wires, so that its timer times the ports against
+# the register that sign-off takes (flow/eco.tcl).
 ECO_SETTINGS := START_HOLD_UNCERTAINTY=10 ECO_HOLD_UNCERTAINTY=10 ECO_SLEW_MARGIN=5 SLEW_BUFFERS_ONLY=1 \
-  ECO_SETUP_MARGIN=45 ECO_REMOVE_DEAD=1 ECO_REROUTE_ALL=1 ECO_TRIM_HOLD=12
+  ECO_SETUP_MARGIN=45 ECO_REMOVE_DEAD=1 ECO_REROUTE_ALL=1 ECO_TRIM_HOLD=12 ECO_SDC_AFTER_WIRES=1
 
 # Power recovery on the routed ECO layout
 # SLVT cells whose worst setup slack at SS is 20 ps or more, and whose output nets stay under 80% of

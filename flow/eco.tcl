@@ -19,7 +19,13 @@ foreach {corner tag} {ss SS ff FF} {
   read_liberty -corner $corner $lib_dir/fakeram7_64x256.lib
 }
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+# The constraints pick the register whose clock arrival sets the port delays when they are read. Where
+# the settings ask for it, they are read after the extracted wires, as sign-off reads them: read
+# before, on the derivative's layout of commit 5e23e00, they timed the port inputs against a register
+# whose arrival was 43 ps early at SS and 33 ps early at FF, so that this timer read setup 43 ps better
+# than the final timing and port hold 33 ps worse.
+set constraints_after_wires [info exists ::env(ECO_SDC_AFTER_WIRES)]
+if {!$constraints_after_wires} { read_sdc $::env(ECO_SDC) }
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL
@@ -31,8 +37,10 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 # Time the shift paths too
 # The functional constraints hold scan_en low, which leaves the scan inputs untimed and without hold
 # repair. Free it, but keep its own paths out, since sign-off holds it constant in every mode.
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+if {!$constraints_after_wires} {
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
 source flow/slew.tcl
 
 set block [ord::get_db_block]
@@ -44,6 +52,11 @@ set stem $flow_dir/$::env(ECO_STEM)
 # The SPEF comes from the same extraction as sign-off's, and each corner reads it, or the fast
 # corner is left without wires.
 foreach corner {ss ff} { read_spef -corner $corner $::env(START_SPEF) }
+if {$constraints_after_wires} {
+  read_sdc $::env(ECO_SDC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
 
 proc worst_slack {delay corner} {
   set slacks [lmap path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
