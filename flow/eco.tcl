@@ -107,7 +107,8 @@ global_route -start_incremental
 # Take out hold cells beyond the hold need of failing paths, where the settings give a guard
 if {[info exists ::env(ECO_TRIM_HOLD)]} {
   source flow/hold_trim.tcl
-  trim_hold_cells $block $::env(START_TIMING)/func_ss_max_ends.txt $::env(ECO_SETUP_MARGIN) $::env(ECO_TRIM_HOLD) $label
+  trim_hold_cells $block [trim_ends_from_file $::env(START_TIMING)/func_ss_max_ends.txt] $::env(ECO_SETUP_MARGIN) \
+    $::env(ECO_TRIM_HOLD) $label
   foreach corner {ss ff} {
     puts "$label: after hold cells taken out, $corner setup slack [worst_slack max $corner] ps, hold slack [worst_slack min $corner] ps"
   }
@@ -159,6 +160,19 @@ close $channel
 puts "$label: [llength $buffered_nets] delay cell outputs over the slew limit given a $slew_buffer"
 repair_slew $slew_margin 3
 foreach inst $delay_cells { $inst setDoNotTouch 0 }
+
+# Trim again on the paths that slew repair took under the setup aim, where the timer reads the ports
+# as sign-off does
+# On the derivative's layout of commit 1c4da6e the ECO's slew repair put buffers on a port path that
+# had 78 ps of setup slack before it, which ended at -17.2 ps, and the ECO ended at -17.3 ps with hold
+# cells still on its worst paths.
+if {[info exists ::env(ECO_TRIM_HOLD)] && $constraints_after_wires} {
+  trim_hold_cells $block [trim_ends_from_timer $::env(ECO_SETUP_MARGIN)] $::env(ECO_SETUP_MARGIN) \
+    $::env(ECO_TRIM_HOLD) $label
+  foreach corner {ss ff} {
+    puts "$label: after slew repair and hold cells taken out, $corner setup slack [worst_slack max $corner] ps, hold slack [worst_slack min $corner] ps"
+  }
+}
 
 # Repair setup on the extracted wires where the settings ask for it
 # A derivative's own layout may end its routing with setup misses that the global routes did not show.

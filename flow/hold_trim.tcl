@@ -6,7 +6,8 @@
 # repair, delay cell or buffer) off the worst path to each endpoint under the setup aim, largest
 # first, and keeps the removal only if every pin that the cell drove keeps the guard of hold slack
 # in this session's timer. The endpoints come from the routed layout's own timing lists, one corner a
-# session, as sign-off times them.
+# session, as sign-off times them, or from this session's timer once it reads the constraints after
+# the wires (trim_ends_from_file, trim_ends_from_timer).
 proc hold_cell {inst} {
   if {![regexp {^hold[0-9]+$} [$inst getName]]} { return 0 }
   set master [[$inst getMaster] getName]
@@ -31,7 +32,8 @@ proc move_loads {iterms net} {
     if {$held} { $inst setDoNotTouch 1 }
   }
 }
-proc trim_hold_cells {block ends_file aim guard label} {
+# Endpoints and their setup slack at SS, from a timing list or from this session's timer
+proc trim_ends_from_file {ends_file} {
   set ends [dict create]
   set channel [open $ends_file]
   while {[gets $channel line] >= 0} {
@@ -39,6 +41,17 @@ proc trim_hold_cells {block ends_file aim guard label} {
     if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} { dict set ends $pin $slack }
   }
   close $channel
+  return $ends
+}
+proc trim_ends_from_timer {aim} {
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $aim] {
+    dict set ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $ends
+}
+proc trim_hold_cells {block ends aim guard label} {
   set candidates [dict create]
   dict for {pin slack} $ends {
     if {$slack >= $aim} continue
