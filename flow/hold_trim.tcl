@@ -55,7 +55,10 @@ proc trim_hold_cells {block ends aim guard label} {
   set candidates [dict create]
   dict for {pin slack} $ends {
     if {$slack >= $aim} continue
-    foreach path [find_timing_paths -to [get_pins $pin] -path_delay max -scenes ss -group_path_count 1] {
+    set end [get_pins -quiet $pin]
+    if {![llength $end]} { set end [get_ports -quiet $pin] }
+    if {![llength $end]} continue
+    foreach path [find_timing_paths -to $end -path_delay max -scenes ss -group_path_count 1] {
       foreach point [get_property $path points] {
         set inst [$block findInst [get_full_name [[get_property $point pin] instance]]]
         if {$inst ne "NULL" && [hold_cell $inst]} { dict set candidates [$inst getName] [[$inst getMaster] getName] }
