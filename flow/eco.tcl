@@ -161,12 +161,13 @@ puts "$label: [llength $buffered_nets] delay cell outputs over the slew limit gi
 repair_slew $slew_margin 3
 foreach inst $delay_cells { $inst setDoNotTouch 0 }
 
-# Trim again on the paths that slew repair took under the setup aim, where the timer reads the ports
-# as sign-off does
+# Trim again on the paths that slew repair took under the setup aim, where the settings ask for it
 # On the derivative's layout of commit 1c4da6e the ECO's slew repair put buffers on a port path that
 # had 78 ps of setup slack before it, which ended at -17.2 ps, and the ECO ended at -17.3 ps with hold
-# cells still on its worst paths.
-if {[info exists ::env(ECO_TRIM_HOLD)] && $constraints_after_wires} {
+# cells still on its worst paths. A second trim there (commit 8a1eb90) took 447 more cells out, but
+# setup repair still stopped at +4.9 ps in this timer, and the router's violations rose from 122 to
+# 4,910 over five calls, so the derivative does not set ECO_TRIM_AFTER_SLEW (runs/repair_round.rst).
+if {[info exists ::env(ECO_TRIM_HOLD)] && [info exists ::env(ECO_TRIM_AFTER_SLEW)] && $constraints_after_wires} {
   trim_hold_cells $block [trim_ends_from_timer $::env(ECO_SETUP_MARGIN)] $::env(ECO_SETUP_MARGIN) \
     $::env(ECO_TRIM_HOLD) $label
   foreach corner {ss ff} {
