@@ -610,3 +610,83 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - 0 (routing, DRC and LVS pass)
      - 14,277.0
      - repair_round.rst
+   * - r11-grt
+     - 77b04ff (release 1.1, commit 3d3ef66)
+     - the derivative rebuilt to global route for comparison: 0 port registers outside 30 ps
+     - -72.1 (global routes, after repair)
+     - -4,156.7
+     - +6.2 (FF, global routes)
+     - \-
+     - \-
+     - \-
+     - repair_round.rst
+   * - repair-c1
+     - bbd5b08
+     - the derivative's tree balanced by gate (10 ps): 0 port registers outside 30 ps (417 before); global route stage, slack after each repair printed
+     - -126.0 (global routes, after repair)
+     - -20,057.8
+     - +5.1 (FF, global routes)
+     - \-
+     - \-
+     - 14,276 (repair stage)
+     - repair_round.rst
+   * - repair-c2
+     - bbd5b08
+     - and setup repair after the late slew repair: routed, closing ECO stopped (its timer left -34.1 ps)
+     - -15.1 (global routes), -77.6 (final)
+     - \-
+     - +0.8 (FF, final)
+     - \-
+     - 1,359 router violations before the ECO
+     - \-
+     - repair_round.rst
+   * - repair-c3
+     - bbd5b08
+     - closing ECO of repair-c2's layout with the first hold trim (720 of 1,423 out): stopped at ODB-0372, a clock buffer left driving nothing
+     - +36.2 (ECO timer)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_round.rst
+   * - repair-c4
+     - bbd5b08 (flow of commit 5e23e00)
+     - the dead clock buffer taken out: routed, closing ECO (379 hold cells out, 1,324 changed cells)
+     - -63.5 (final), -22.9 (ECO)
+     - \-
+     - +5.1 (FF, ECO)
+     - \-
+     - 0 router violations (ECO)
+     - \-
+     - repair_round.rst
+   * - signoff-11
+     - bbd5b08 (clean clone of commit 278a1e8)
+     - make signoff SIGNOFF_REVISIONS=a0 with --release, SIGNOFF_JOBS=4, 3 h 6 min: SIGNOFF PASS, 29 passed, record 25 of 25; own checks pass; 6_final.def equal to signoff-10's
+     - +50.8
+     - 0
+     - +5.5
+     - \-
+     - 0 (routing, DRC and LVS pass)
+     - 14,275.5
+     - repair_round.rst
+   * - signoff-b0-4
+     - bbd5b08 (clean clone of commit 278a1e8)
+     - make signoff SIGNOFF_REVISIONS=b0 with --release: B0's layout built (7_b0.def equal to signoff-b0-3's), stopped before its command started, for memory
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_round.rst
+   * - hashes-7
+     - bbd5b08 (clone at commit 1c4da6e, then 20e90a8)
+     - A0 and B0 rebuilt after the derivative's flow changes: 6_final.def and 7_b0.def equal to signoff-10's and signoff-b0-3's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_round.rst

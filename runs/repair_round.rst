@@ -229,18 +229,134 @@ left 69,777 violations with the same number of changed cells. The twelve-thread
 build was stopped at its ECO, which had failed the same way twice. The derivative
 therefore has no layout of the repaired RTL, and its sign-off command was not
 run on one. Its released layout (release 1.1, RTL of commit 77b04ff) stands, with
-the misses listed for it. Why the same outline and settings now end 83 ps further
-from closure at the tracker was not found; the netlist differs only in the
-configuration registers and the two new reset synchronizers. One lead was read
-but not followed up: the worst path, from ``trv_fetch_issue_slot[3]`` through the
-slot decode to ``issue_hot_q[199]``, carries twelve cells of hold repair (nine
-delay cells, ``HB2xp67`` to ``HB4xp67``, and three that slew repair made into
-buffers), 627 ps of its 778 ps, and its capturing flop's
-clock arrives 68 ps after the port's reference register (523.5 against 455.8 ps
-at SS), so hold repair on the tracker's input paths, not the logic, sets this
-miss. ``pending[77]`` has three such cells. The bank path
-(``word_rdata[231]``) is of another kind: its capturing clock is 68 ps earlier
-than its launching one.
+the misses listed for it at the time. The worst path, from
+``trv_fetch_issue_slot[3]`` through the slot decode to ``issue_hot_q[199]``,
+carried twelve cells of hold repair (nine delay cells, ``HB2xp67`` to
+``HB4xp67``, and three that slew repair made into buffers), 627 ps of its 778 ps,
+and its capturing flop's clock arrived 68 ps after the port's reference register
+(523.5 against 455.8 ps at SS). The next section follows that lead to its causes.
+
+Closing the derivative on the repaired RTL
+------------------------------------------
+
+The runs below started from the placed design of the bbd5b08 build above (same
+synthesis, floorplan and placement; each later stage rebuilt) in a work clone,
+at six threads. Each cause was read from the layout, mended in the flow, and the
+mend judged at the stage that it changes.
+
+**Tracker subtree late (clock tree stage).** The tree builder's own tree put the
+fetch-order tracker's gated registers 16.8 ps (SS) and 18.5 ps (FF) after the
+register mean, the other seven coarse gates within 8.4 ps. The port register
+mending then moved late tracker registers one at a time past their leaf buffers,
+which loaded the buffers above them: 148, 173 and then 417 port registers outside
+the 25 ps window, and 417 outside 30 ps at the end, clock latencies of 387.7 to
+543.8 ps at SS. Release 1.1's build (rebuilt from commit 3d3ef66 to global route,
+run r11-grt) had 0 outside 30 ps. ``flow/cts.tcl`` now balances each coarse
+gate's registers to a window of the mean (``CTS_GATE_WINDOW``, 10 ps for the
+derivative) before the mending, by taking the gate up one level of the tree or
+delaying it, and keeps a move only where it brings the gate's registers nearer.
+One move of the tracker's gate brought it to +2.2 ps (SS) and +8.7 ps (FF), and
+the mending then found 0 port registers outside 25 ps (latency 387.7 to 433.4 ps
+at SS). The first closing ECO on a layout with the move (run repair-c3) stopped:
+the buffer that had fed the tracker's gate alone drove nothing, and the
+ECO's removal of dead cells may not touch a clock net (ODB-0372). The step now
+takes such a buffer out at once.
+
+**Slew repair after hold repair (global route stage).** With the balanced tree,
+the stage's slacks after each repair (run repair-c1) were:
+
+.. code-block:: text
+
+   route: ss on global routes, setup slack -47.5 ps, hold slack -49.3 ps
+   after setup repair      ss setup  +21.0 ps   ff hold -33.5 ps
+   after hold repair       ss setup  +21.0 ps   ff hold  +5.5 ps
+   after slew repair       ss setup -118.9 ps   ff hold -53.7 ps
+   after hold repair again ss setup -119.2 ps   ff hold  +5.1 ps
+   route: ss after repair, setup slack -126.0 ps, hold slack 15.0 ps
+
+The slew repair that the derivative runs after hold repair (``SLEW_AFTER_HOLD``)
+put chains of buffers on the tracker's clock gate enable, the worst path after
+it (-126.0 ps from ``issue_valid_q`` to the gate's ``ENA``). A setup repair with
+the port buffers held now runs between that slew repair and the second hold
+repair: setup +12.5 ps before the global routes were redrawn and -15.1 ps after
+(run repair-c2; -154.9 ps on bbd5b08's build). The stage now prints these slacks
+and writes its worst paths.
+
+**Hold cells on failing paths (closing ECO).** Repair-c2's routed layout ended
+at -77.6 ps at SS. Its worst path, ``trv_b1_stk_data[25]`` to
+``g_bank[1].u_bank.stk_skid_data[25]``, is a port input with ten hold cells and
+no logic; at FF, in a session of that corner alone, its hold slack was +161.6 ps.
+The closing ECO's setup repair could not touch them and left -34.1 ps in its own
+timer. The ECO now first takes hold cells off the worst path of each endpoint
+under its setup aim, largest first, where every pin they drove keeps 12 ps of
+hold slack (``flow/hold_trim.tcl``, ``ECO_TRIM_HOLD``). On repair-c2's layout it
+took 720 of 1,423 out, and the ECO's timer went from -34.1 to +0.4 ps before
+setup repair. On the layout of commit 5e23e00 (run repair-c4, which a clean
+clone rebuilt from synthesis to the same final timing, -63.5 ps at SS) it took
+379 of 520 out; the ECO's timer then read +40.5 ps after setup repair, but the
+ECO's layout timed -22.9 ps (23 endpoints), 1,324 changed cells, 0 router
+violations.
+
+**The ECO's port reference.** The ECO read its constraints before its SPEF, so
+the register that sets the port delays was chosen from clock arrivals without
+wires. Its timer then read the worst port path at -34.1 ps where the final timing
+read -77.6 ps, and port hold at FF 33 ps worse (205.3 against 238.5 ps of
+reference latency on the same path). The derivative's ECO now reads its
+constraints after the SPEF (``ECO_SDC_AFTER_WIRES``): on commit 1c4da6e's ECO the
+timer read -65.5 ps against the final timing's -63.5 ps. Its worst hold at FF
+still reads -17.4 ps against the final timing's +4.2 ps; the likely cause, not
+checked path by path, is that a session with both corners takes a register near
+the mean at both, which the final timing, one corner a session, does not. The
+trim took
+432 of 520 out and the layout timed -17.3 ps (24 endpoints). One of them,
+``g_bank[2].u_bank.word_skid_data[64]``, had 78 ps of setup slack before the
+ECO and ended behind 16 slew buffers; the worst tracker paths still carried hold
+cells with 61 to 82 ps of hold slack at FF in the final timing. A second trim
+after the ECO's slew repair, from its own timer's endpoints under the aim
+(commit 879ba9a; 8a1eb90 lets an endpoint be an output port, which stopped the
+first try with STA-0511), took 447 more cells out, but setup repair still
+stopped at +4.9 ps in the ECO's timer (+5.0 ps without it), and the router's
+violations went from 122 after its first call to 1,432, 1,356, 1,777 and 4,910
+over the next four, where commit 1c4da6e's ECO had reached 0 in three. That run
+was stopped in its last call, and the second trim is left out of the derivative
+(commit 20e90a8, ``ECO_TRIM_AFTER_SLEW`` unset), so its ECO is again that of
+commit 1c4da6e. What stops the ECO's setup repair near +5 ps in its own timer
+was not found.
+
+The runs, each at six threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Figures
+   * - r11-grt
+     - release 1.1 (3d3ef66) rebuilt to global route, for comparison
+     - 0 port registers outside 30 ps; global routes -53.2 ps, after repair -72.1 ps
+   * - repair-c1
+     - tree balanced (10 ps window)
+     - 0 port registers outside 30 ps; global routes after repair -126.0 ps
+   * - repair-c2
+     - and setup repair after the late slew repair
+     - global routes -15.1 ps; 1,359 router violations before the ECO; final -77.6 ps;
+       ECO stopped (its setup repair left -34.1 ps in its timer)
+   * - repair-c3
+     - and the first hold trim
+     - ECO timer +36.2 ps after setup repair; stopped at ODB-0372 (dead clock buffer)
+   * - repair-c4 (5e23e00)
+     - and the dead buffer taken out
+     - global routes -18.3 ps; final -63.5 ps; ECO 379 trimmed, layout -22.9 ps
+   * - signoff-compact-6 (1c4da6e)
+     - and constraints after the wires in the ECO
+     - ECO 432 trimmed, layout -17.3 ps, 1,284 changed cells
+   * - signoff-compact-6 (8a1eb90)
+     - and the second trim
+     - ECO 432 and 447 trimmed; ECO timer +4.9 ps after setup repair; router
+       violations rising to 4,910 after five calls, stopped
+   * - signoff-compact-6 (20e90a8)
+     - second trim left out
+     - FINAL_RESULT
 
 Sign-off runs
 -------------
@@ -309,3 +425,26 @@ cells and 14,277.0 um2, 64 changed cells by sign-off's count, ports, logic, cloc
 tree, pins and outline unchanged, 0 router violations, DRC and LVS pass, coverage
 100% and 100%, mutants 93.3% and 85%. The own checks passed again on the same
 layout, the frozen grid and macros among them.
+
+A0's release bars (signoff-11) ran in a clean clone of commit 278a1e8 with
+``build/`` linked to an empty folder, as ``make signoff THREADS=8 SIGNOFF_JOBS=4
+SIGNOFF_REVISIONS=a0 SIGNOFF_A0_ARGS=--release``. The flow rebuilt A0's layout to
+the same ``6_final.def`` as signoff-10's (SHA-256 ``f9da23c2…``), and the command
+ran from 11:43 to 14:49 UTC (3 h 6 min; the timing audits ended at 11,170 s):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 4721 s
+   PASS  sdc          23 of 23 items passed, 11170 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS chebec_rsu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``"release": true`` in its report and the same figures as signoff-10. The
+own checks passed beside it (idle power 13.3% of full load). B0's release run
+(signoff-b0-4, the same in another clean clone, ``THREADS=6``) built B0's layout,
+whose ``7_b0.def`` equals signoff-b0-3's (``aca81d84…``), and was stopped before
+its command started: with A0's command holding about 15 GB in its own process,
+B0's beside it would have risked the memory limit again, and the derivative's
+layout and sign-off came first. A clone of commit 1c4da6e, pulled later to
+20e90a8, rebuilt A0 and B0 after the derivative's flow changes (run hashes-7):
+the same ``6_final.def`` and ``7_b0.def``.
