@@ -356,7 +356,9 @@ The runs, each at six threads:
        violations rising to 4,910 after five calls, stopped
    * - signoff-compact-6 (20e90a8)
      - second trim left out
-     - FINAL_RESULT
+     - ECO as at 1c4da6e (the same ``7_eco.def``: its extraction and timing were
+       not redone); the port register skew stage's router left 8,389
+       violations after six calls, and the make stopped before the command
 
 Sign-off runs
 -------------
@@ -448,3 +450,91 @@ B0's beside it would have risked the memory limit again, and the derivative's
 layout and sign-off came first. A clone of commit 1c4da6e, pulled later to
 20e90a8, rebuilt A0 and B0 after the derivative's flow changes (run hashes-7):
 the same ``6_final.def`` and ``7_b0.def``.
+
+The derivative's sign-off run (signoff-compact-6) was a ``make signoff THREADS=6
+SIGNOFF_REVISIONS=compact SIGNOFF_COMPACT_ARGS="--release --record"`` in a clean
+clone with ``build/`` linked to an empty folder, started at commit 5e23e00 and
+pulled to 1c4da6e, 879ba9a, 8a1eb90 and 20e90a8 as the closing ECO was mended;
+each restart rebuilt only the stages whose inputs had changed. The clone rebuilt
+synthesis to the final timing of repair-c4 exactly (-63.5 ps at SS). At 20e90a8
+its closing ECO gave the same ``7_eco.def`` as at 1c4da6e (1,284 changed cells, 0
+router violations after three calls, setup -17.3 ps and hold +11.4 ps at SS,
++6.1 ps at FF). The first port register skew stage then started from -34.3 to
++76.8 ps about the register mean at SS (723 registers outside 25 ps), changed 68
+clock cells and 78 hold delay cells, and its router went from 43 violations to
+1,018, 1,360, 1,439, 4,628 and 8,389 over six calls, so the stage failed:
+
+.. code-block:: text
+
+   skew1: start, ss -34.3 to 76.8 ps, 723 outside 25 ps; ff -31.2 to 68.6 ps, 466 outside 25 ps
+   skew1: 8389 router violations after call 6
+   Error: port_skew.tcl, 506 skew1: the router left 8389 violations
+
+The sign-off command was therefore not run. On repair-c4's layout the same two
+skew stages had routed cleanly (0 violations each), but left setup at -62.3 ps
+and hold at -5.6 ps (SS) and -6.4 ps (FF), against -22.9, +9.0 and +5.1 ps after
+its ECO, and the power recovery kept those figures (-62.3 ps at SS, 311 pins over
+107.8 ps). Neither layout is closed. Three leads stay open: the routed port
+register skew starts far wider than the tree stage estimated (the gate
+balancing and the port register mending judge placement estimates), the ECO's
+setup repair stops near +5 ps in its own timer with its aim at 45 ps, and the
+router's loop that takes up the wires of nets in violations diverges on some
+layouts (the second trim's ECO and this skew stage).
+
+Where the routed skew comes from was read on signoff-compact-6's ``7_eco``
+layout, in a session of SS alone with its SPEF: the clock arrival of each coarse
+gate's registers against the mean of all (404.3 ps), in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Gate clock
+     - Registers, lowest to highest
+     - Mean against all
+   * - bank 0
+     - 2,257
+     - 240.4
+     - 396.1 to 431.1
+     - -0.5
+   * - bank 1
+     - 2,257
+     - 222.4
+     - 404.9 to 505.6
+     - +16.6
+   * - bank 2
+     - 2,257
+     - 211.8
+     - 409.5 to 436.8
+     - +15.3
+   * - bank 3
+     - 2,257
+     - 221.7
+     - 402.5 to 432.7
+     - +13.5
+   * - fetch-order tracker
+     - 1,292
+     - 268.2
+     - 418.5 to 484.7
+     - +29.0
+   * - request
+     - 715
+     - 227.2
+     - 369.9 to 391.0
+     - -21.9
+   * - restore
+     - 3,582
+     - 187.4
+     - 360.0 to 415.2
+     - -30.0
+   * - save
+     - 2,817
+     - 190.3
+     - 383.2 to 422.5
+     - -0.3
+
+In the tree stage, on placement estimates, every gate's registers lay within 8.4
+ps of the mean after the balancing. Routed, they spread from -30.0 to +29.0 ps,
+so the balancing (and the port register mending after it) would need the routed
+or globally routed clock wires to hold; that was not tried.
