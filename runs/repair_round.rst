@@ -535,6 +535,12 @@ gate's registers against the mean of all (404.3 ps), in ps.
      - -0.3
 
 In the tree stage, on placement estimates, every gate's registers lay within 8.4
-ps of the mean after the balancing. Routed, they spread from -30.0 to +29.0 ps,
-so the balancing (and the port register mending after it) would need the routed
-or globally routed clock wires to hold; that was not tried.
+ps of the mean after the balancing. Routed, they spread from -30.0 to +29.0 ps.
+The same gates were read on the clone's repair-stage database (``4_repair``,
+before any routing) twice, in sessions of SS alone: on placement estimates they
+lay from -6.3 ps (restore) to +5.5 ps (bank 3); globally routed there, with the
+route stage's layer reserves, request read -17.6 ps, restore -24.5 ps, the banks
++5.5 to +9.1 ps, the tracker +7.8 ps and save +11.3 ps. The global routes thus
+foretell the routed offsets of request, restore and the banks in sign and about
+in size, but not the tracker's (+29.0 routed) or save's (-0.3 routed). Balancing
+the gates on globally routed clock wires is the next lead; it was not tried.
