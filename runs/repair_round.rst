@@ -320,8 +320,14 @@ violations went from 122 after its first call to 1,432, 1,356, 1,777 and 4,910
 over the next four, where commit 1c4da6e's ECO had reached 0 in three. That run
 was stopped in its last call, and the second trim is left out of the derivative
 (commit 20e90a8, ``ECO_TRIM_AFTER_SLEW`` unset), so its ECO is again that of
-commit 1c4da6e. What stops the ECO's setup repair near +5 ps in its own timer
-was not found.
+commit 1c4da6e. The ECO's setup repair stops near +5 ps in its own timer
+because its worst endpoint ends on a coarse clock gate's enable
+(``g_bank[2].u_bank.u_bank_gate.u_cell/ENA``, +5.0 ps, with 445 endpoints still
+under the 45 ps aim), and the repair then reports further steps as gaining less
+than they cost. A trial in the work clone with ``set_opt_config -area_per_period
+20`` before that repair (run repair-c5, not committed) stopped at the same gate
+enable at +3.5 ps, and was stopped before routing. Repairing or constraining that
+gate's enable path on its own is the lead; it was not tried.
 
 The runs, each at six threads:
 
