@@ -690,3 +690,13 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - \-
      - \-
      - repair_round.rst
+   * - repair-c5
+     - bbd5b08 (work clone at 24fd07e, uncommitted setting)
+     - the derivative's closing ECO with area_per_period 20 before its setup repair: stopped at bank 2's clock gate enable at +3.5 ps in the ECO's timer (+5.0 without it); stopped before routing
+     - +3.5 (ECO timer)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_round.rst
