@@ -596,10 +596,12 @@ CTRL crosses to ``clk``, and the counters cross to ``apb_pclk``, by four-phase
 request and acknowledge handshakes that run continuously, each carrying held data.
 A CTRL write takes effect in the core within 16 ``apb_pclk`` cycles. A counter read
 shows a snapshot at most 16 ``apb_pclk`` cycles old. After ``apb_presetn`` alone the
-counters read 0 until the first snapshot taken after the release. The figure of 16 cycles,
-here and under "Resets and modes", holds at the rated clocks (943 ps and
-5 ns). At other clocks it is two handshake rounds, each of four phases of up to
-three cycles of the phase's receiving clock.
+counters read 0 until the first snapshot taken after the release. After ``rst_n`` alone,
+reads show the snapshot from before the reset until the first one taken after the
+release, within 16 ``apb_pclk`` cycles of the release. The figure of 16 cycles, here and
+under "Resets and modes", holds at the rated clocks (943 ps and 5 ns). At other clocks
+it is two handshake rounds, and three after the release of either reset, each round of
+four phases of up to three cycles of the phase's receiving clock.
 
 Resets and modes
 ----------------
