@@ -395,10 +395,17 @@ puts "$label: $kept clock cells sized or hung elsewhere; before routing: [summar
 # to neighbouring registers of other subtrees, and one moved later from the paths into it. Each
 # register endpoint whose hold slack at FF the changes took under the margin takes a delay cell at
 # its pin, as the closing ECO mends hold, until it is over the margin, up to three cells. An endpoint
-# that was under the margin before is left as it was, and so is an output port.
+# that was under the margin before is left as it was, and so is an output port. SKEW_MEND_HOLD=0 leaves
+# this out, for a closing ECO that comes after the stage and repairs hold itself; no revision's flow
+# sets it, and the skew rounds of run repair-c9 did (runs/repair_round.rst).
 set delay_cell HB1xp67_ASAP7_75t_L
 set delayed 0
-for {set round 1} {$round <= 3} {incr round} {
+set hold_rounds 3
+if {[info exists ::env(SKEW_MEND_HOLD)] && !$::env(SKEW_MEND_HOLD)} {
+  set hold_rounds 0
+  puts "$label: hold is left to the closing ECO"
+}
+for {set round 1} {$round <= $hold_rounds} {incr round} {
   set count 0
   dict for {name slack} [hold_ends $hold_margin] {
     if {[dict exists $hold_start $name] && [dict get $hold_start $name] < $hold_margin} continue
@@ -454,37 +461,19 @@ dict for {name flag} $changed_nets {
 }
 puts "$label: [dict size $changed_nets] nets to route again"
 global_route -end_incremental
-# A route that stops with violations left is taken up again, with the wires of the nets named in its
-# violations, up to five more times, as in the closing ECO.
+# A route that stops with violations left is called again, up to five more times, and each call goes
+# on from the wires that the last one left, as the router advises. On the derivative's layout of
+# commit 20e90a8 the first call left 43 violations; the second, from its wires, left 0 (run
+# repair-c14), where taking up the wires of the nets in violations first had led to 8,389 after six
+# calls (runs/repair_round.rst).
 proc route_violations {block} {
   set markers [$block findMarkerCategory DRC]
   expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}
-}
-proc violating_nets {block report} {
-  set names [dict create]
-  set channel [open $report]
-  while {[gets $channel line] >= 0} {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach item [regexp -all -inline {net:\S+} $line] { dict set names [string range $item 4 end] 1 }
-  }
-  close $channel
-  set nets {}
-  foreach name [dict keys $names] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} { lappend nets $net }
-  }
-  return $nets
 }
 detailed_route -output_drc ${stem}_route_drc.rpt -verbose 1
 set route_violations [route_violations $block]
 puts "$label: $route_violations router violations"
 for {set call 2} {$call <= 6 && $route_violations > 0} {incr call} {
-  set nets [violating_nets $block ${stem}_route_drc.rpt]
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "$label: wires of [llength $nets] nets in violations taken up"
   detailed_route -output_drc ${stem}_route_drc.rpt -verbose 1
   set route_violations [route_violations $block]
   puts "$label: $route_violations router violations after call $call"
