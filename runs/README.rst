@@ -700,3 +700,103 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - \-
      - \-
      - repair_round.rst
+   * - repair-c6
+     - bbd5b08 (work clone of 8b5033e's flow)
+     - closing ECO from 20e90a8's 6_final with -close_reachable and the aim as a margin: the same setup repair as at 1c4da6e; stopped while routing
+     - +5.0 (ECO timer)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_round.rst
+   * - repair-c7
+     - bbd5b08 (work clone)
+     - the same with the aim as 45 ps of added setup uncertainty: stopped at bank 2's coarse gate enable with 423 ends under the aim; stopped after setup repair
+     - +4.9 (ECO timer)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_round.rst
+   * - repair-c8
+     - bbd5b08 (work clone)
+     - repair-c7 with only the changed nets routed again
+     - +4.9 (ECO timer)
+     - \-
+     - \-
+     - \-
+     - 48,818
+     - \-
+     - repair_round.rst
+   * - repair-c9
+     - bbd5b08 (work clone)
+     - skew rounds ahead of the ECO (0 router violations each, port registers -25.6 to +35.3 ps at SS after them); ECO with the clock wires kept: router 2,770 after the first call, 35,409 after the fifth with nets taken up; stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - 35,409
+     - \-
+     - repair_round.rst
+   * - repair-c10
+     - bbd5b08 (work clone)
+     - third skew round with a 45 um reach on repair-c9's 7_skew: estimate -25.5 to +28.8 ps at SS; router 1,248 after the first call, 28,181 after the sixth
+     - \-
+     - \-
+     - \-
+     - \-
+     - 28,181
+     - \-
+     - repair_round.rst
+   * - repair-c11
+     - bbd5b08 (work clone)
+     - ECO from repair-c9's 7_skew, every wire anew, aim as uncertainty with -close_reachable: setup repair to +18.1 ps in its timer (681 resized); stopped in the first router call
+     - +18.1 (ECO timer)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_round.rst
+   * - repair-c12
+     - bbd5b08 (work clone)
+     - repair-c11 with each router call going on from the last one's wires: 1,262, 1,262, then 1,093 violations four times; stage failed (the same again with layer reserves set in the ECO)
+     - +18.1 (ECO timer)
+     - \-
+     - \-
+     - \-
+     - 1,093
+     - \-
+     - repair_round.rst
+   * - repair-c13
+     - bbd5b08 (work clone)
+     - repair-c12 without -close_reachable: setup repair to +17.9 ps; stopped in the first router call at about 700 violations
+     - +17.9 (ECO timer)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_round.rst
+   * - repair-c14
+     - bbd5b08 (work clone of 8b5033e's scripts)
+     - first skew stage on 20e90a8's 7_eco with each router call going on from the last one's wires: 43 violations after the first call, 0 after the second
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router violations
+     - \-
+     - repair_round.rst
+   * - hashes-8
+     - bbd5b08 (clone of 8b5033e with flow/eco.tcl changed, hashes-7's build)
+     - B0's ECO rebuilt: 7_b0.def equal to signoff-b0-3's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_round.rst

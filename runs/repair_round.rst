@@ -550,3 +550,80 @@ route stage's layer reserves, request read -17.6 ps, restore -24.5 ps, the banks
 foretell the routed offsets of request, restore and the banks in sign and about
 in size, but not the tracker's (+29.0 routed) or save's (-0.3 routed). Balancing
 the gates on globally routed clock wires is the next lead; it was not tried.
+
+Mending the port register skew ahead of the closing ECO
+--------------------------------------------------------
+
+The runs of 25 December (second session) tried the two leads on the ECO's setup
+repair and the skew stages' routing, in work clones at six threads from
+signoff-compact-6's build (commit 20e90a8: same layout to ``6_final`` and
+``7_eco``). None closed the derivative. The flow took one change from them, the
+skew stages' router loop (below), and two options that no revision sets:
+``ECO_IN_DB`` in ``flow/eco.tcl`` (start from another routed database) and
+``SKEW_MEND_HOLD=0`` in ``flow/port_skew.tcl`` (leave hold to a later ECO).
+
+**Setup repair past the gate enable.** laypnr's ``set_opt_config
+-close_reachable 1`` lets setup repair go on past ends that cannot meet, but only
+where the clock is missed, so the aim was given as 45 ps of setup uncertainty on
+top of the constraints' 30 ps for the repair. On the layout of commit 1c4da6e
+(run repair-c7) the repair went from -83.9 to -40.1 ps against that, +4.9 ps
+against 30 ps, stopping again at bank 2's coarse gate enable with 423 ends under
+the aim; given as a margin (repair-c6) it repeated 1c4da6e's repair step for step.
+Routing only the changed nets after it (repair-c8) left 48,818 router violations
+after six calls.
+
+**Skew stages first.** With the two skew rounds moved ahead of the ECO (``7_skew1``
+from ``6_final``, ``7_skew`` from it, hold left to the ECO), both routed their
+changed nets with 0 violations (79 and 11 nets):
+
+.. code-block:: text
+
+   skew1: start, ss -35.7 to 86.2 ps, 964 outside 25 ps; ff -31.9 to 74.5 ps, 777 outside 25 ps
+   skew1: 74 clock cells sized or hung elsewhere; before routing: ss -24.8 to 37.2 ps, ...
+   skew: start, ss -26.6 to 43.0 ps, 531 outside 25 ps; ff -22.2 to 45.0 ps, 533 outside 25 ps
+   skew: 7 clock cells sized or hung elsewhere; before routing: ss -26.3 to 39.5 ps, ...
+
+Read on ``7_skew``'s own extraction, in a session of SS and FF with the stage's
+measure, the port registers lay from -25.6 to +35.3 ps (SS) and -21.4 to +33.5 ps
+(FF) about the mean; 66 lay beyond 30 ps, all behind synthesis clock gates of
+seven registers each in bank 1's and the tracker's gated subtrees. A third round
+with a 45 um reach for hanging a subtree elsewhere (repair-c10, on ``7_skew``)
+brought the estimate to -25.5 to +28.8 ps (SS) with 23 changes and 31 hold delay
+cells, but its router went from 1,248 violations after the first call to 28,181
+after the sixth, taking up the wires of the nets in violations before each call.
+
+The closing ECO from ``7_skew`` (repair-c11) read -118.3 ps at SS, took 449 of 500
+hold cells off paths under the aim (-60.1 ps), and its setup repair reached
++18.1 ps in its timer (681 cells resized, stopping at bank 3's coarse gate enable
+with 391 ends under the aim), against +4.9 ps from ``6_final``. Without
+``-close_reachable`` (repair-c13) it reached +17.9 ps, so the gain is the order's.
+Its router did not close: with every wire routed anew, the first call levelled
+off between 500 and 900 violations and ended at 1,262; called again from its
+wires it ended at 1,262 and then 1,093 four times (repair-c12), and taking up the
+wires of the nets in violations instead (repair-c9, where the clock nets also kept
+their wires) went from 2,770 to 35,409 over five calls. The router placed its
+worst spots at x 30 to 34 um, y 151 to 157 um (the west strip) and x 108 um,
+y 150 um, and its global route warned that 16% of the die asked for more than
+detailed routing can fill, up to 134%. The box from x 26 to 38 um and y 147 to
+160 um holds 140.5 um2 of cells in 156 um2, over 500 of them slew repair
+buffers, and holds the same on commit 1c4da6e's ECO layout, whose router closed
+(267, 29, 0 violations over three calls). Setting the routing layers and global
+route reserves again in the ECO gave the same router counts iteration by
+iteration, so the database keeps them; that change was left out.
+
+**The skew stages' router loop.** On 20e90a8's ``7_eco`` the first skew stage,
+run again with each later router call going on from the wires that the last one
+left, as the router's own message advises (repair-c14), left 43 violations after
+the first call, as before, and 0 after the second, where taking up the wires of
+the nets in violations had led to 8,389 after six calls. ``flow/port_skew.tcl``
+now calls the router that way (commit c1f845b). The closing ECO keeps its loop,
+which closed from 267 violations on commit 1c4da6e's layout, while calling
+again from the wires stalled at 1,093 in repair-c12.
+
+So the skew-first order gives the ECO a better start and clean skew stages, but
+its layout does not route, and the leads are now: relieve the west strip's
+crowding at y 150 um (placement density or padding there, or fewer slew repair
+buffers) before the layout is routed, and bring the fine clock gates of bank 1
+and the tracker within 30 ps before routing. B0 does not read the new option;
+a clone with hashes-7's build and the changed ``flow/eco.tcl`` rebuilt its
+``7_b0.def`` to the same file (run hashes-8).
