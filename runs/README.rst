@@ -790,6 +790,16 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - 0 router violations
      - \-
      - repair_round.rst
+   * - repair-c15
+     - bbd5b08 (clone of c1f845b with signoff-compact-6's build)
+     - ``make THREADS=6 compact``: closing ECO rebuilt to the same 7_eco.def (-17.3 ps at SS in signoff-compact-6's timing), first skew stage routed (43, then 0 violations), second skew stage failed: 864 router violations after the first call, 1,071 after the sixth
+     - -17.3 (7_eco)
+     - \-
+     - \-
+     - \-
+     - 1,071
+     - \-
+     - repair_round.rst
    * - hashes-8
      - bbd5b08 (clone of 8b5033e with flow/eco.tcl changed, hashes-7's build)
      - B0's ECO rebuilt: 7_b0.def equal to signoff-b0-3's

@@ -620,6 +620,17 @@ now calls the router that way (commit c1f845b). The closing ECO keeps its loop,
 which closed from 267 violations on commit 1c4da6e's layout, while calling
 again from the wires stalled at 1,093 in repair-c12.
 
+The committed flow at that commit, run with ``make THREADS=6 compact`` in a clone
+holding signoff-compact-6's build (repair-c15), rebuilt the closing ECO to the
+same ``7_eco.def`` (SHA-256 ``fcd60cfb…``; 267, 29 and 0 router violations) and
+passed the first skew stage (68 clock cells changed, 78 hold delay cells, 43 and
+then 0 violations). The second stage started from -30.6 to +46.9 ps at SS and
+-23.9 to +51.3 ps at FF, changed 50 clock cells and added 44 delay cells (-24.2
+to +28.5 ps and -23.1 to +29.8 ps on its estimate), and its router left 864, 919,
+1,072 and then 1,071 violations three times, with its worst spots at x 108 to
+122 um, y 129 to 158 um and x 33 um, y 160 um, so ``make compact`` now stops in
+the second skew stage.
+
 So the skew-first order gives the ECO a better start and clean skew stages, but
 its layout does not route, and the leads are now: relieve the west strip's
 crowding at y 150 um (placement density or padding there, or fewer slew repair
