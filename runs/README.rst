@@ -702,7 +702,7 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - repair_round.rst
    * - repair-c6
      - bbd5b08 (work clone of 8b5033e's flow)
-     - closing ECO from 20e90a8's 6_final with -close_reachable and the aim as a margin: the same setup repair as at 1c4da6e; stopped while routing
+     - closing ECO from 20e90a8's 6_final with the setup repair set to go on past ends that cannot meet, and the aim as a margin: the same setup repair as at 1c4da6e; stopped while routing
      - +5.0 (ECO timer)
      - \-
      - \-
@@ -752,7 +752,7 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - repair_round.rst
    * - repair-c11
      - bbd5b08 (work clone)
-     - ECO from repair-c9's 7_skew, every wire anew, aim as uncertainty with -close_reachable: setup repair to +18.1 ps in its timer (681 resized); stopped in the first router call
+     - ECO from repair-c9's 7_skew, every wire anew, aim as uncertainty, repair set to go on past ends that cannot meet: setup repair to +18.1 ps in its timer (681 resized); stopped in the first router call
      - +18.1 (ECO timer)
      - \-
      - \-
@@ -772,7 +772,7 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - repair_round.rst
    * - repair-c13
      - bbd5b08 (work clone)
-     - repair-c12 without -close_reachable: setup repair to +17.9 ps; stopped in the first router call at about 700 violations
+     - repair-c12 without that repair setting: setup repair to +17.9 ps; stopped in the first router call at about 700 violations
      - +17.9 (ECO timer)
      - \-
      - \-

@@ -562,9 +562,9 @@ skew stages' router loop (below), and two options that no revision sets:
 ``ECO_IN_DB`` in ``flow/eco.tcl`` (start from another routed database) and
 ``SKEW_MEND_HOLD=0`` in ``flow/port_skew.tcl`` (leave hold to a later ECO).
 
-**Setup repair past the gate enable.** laypnr's ``set_opt_config
--close_reachable 1`` lets setup repair go on past ends that cannot meet, but only
-where the clock is missed, so the aim was given as 45 ps of setup uncertainty on
+**Setup repair past the gate enable.** The router's setup repair has a setting
+that lets it go on past ends that cannot meet,
+but only where the clock is missed, so the aim was given as 45 ps of setup uncertainty on
 top of the constraints' 30 ps for the repair. On the layout of commit 1c4da6e
 (run repair-c7) the repair went from -83.9 to -40.1 ps against that, +4.9 ps
 against 30 ps, stopping again at bank 2's coarse gate enable with 423 ends under
@@ -596,7 +596,7 @@ The closing ECO from ``7_skew`` (repair-c11) read -118.3 ps at SS, took 449 of 5
 hold cells off paths under the aim (-60.1 ps), and its setup repair reached
 +18.1 ps in its timer (681 cells resized, stopping at bank 3's coarse gate enable
 with 391 ends under the aim), against +4.9 ps from ``6_final``. Without
-``-close_reachable`` (repair-c13) it reached +17.9 ps, so the gain is the order's.
+that setting (repair-c13) it reached +17.9 ps, so the gain is the order's.
 Its router did not close: with every wire routed anew, the first call levelled
 off between 500 and 900 violations and ended at 1,262; called again from its
 wires it ended at 1,262 and then 1,093 four times (repair-c12), and taking up the
