@@ -11,6 +11,7 @@ SHIFT_SDC := constraints/shift.sdc
 SYNTH_SDC = $(FUNC_SDC)
 LAYOUT_SETTINGS :=
 ECO_SETTINGS :=
+GRT_SETTINGS :=
 
 # Settings of a derivative layout of the same design, in its own flow folder
 VARIANT ?=

@@ -54,6 +54,13 @@ LAYOUT_SETTINGS += PLACE_KEEP_RESIZE=$(PLACE_KEEP_RESIZE) SPEND_SLACK=$(SPEND_SL
   SLEW_BUFFERS_ONLY=1 PLACE_MAX_TRANSITION=$(PLACE_MAX_TRANSITION) RELAX_MAX_TRANSITION=$(RELAX_MAX_TRANSITION) \
   RELAX_SLEW_MARGIN=$(RELAX_SLEW_MARGIN) MAX_TRANSITION=$(MAX_TRANSITION) PLACE_DENSITY=$(PLACE_DENSITY)
 
+# Buffer chains on the global routes
+# Repair buffers that feed only another buffer within 10 um are taken out ahead of each hold repair of
+# the global-route stage (flow/chains.tcl): on commit bbd5b08's netlist 6,892 in three rounds, leaving
+# 4 where 4,169 had stood. The closing ECO then reached +20.4 ps in its timer (against +4.9) and routed
+# with no violation after its first call (run repair-c16).
+GRT_SETTINGS := COLLAPSE_CHAINS=10
+
 # Clock tree
 # On commit bbd5b08's netlist the tree builder clocked the fetch-order tracker's gated subtree 17 to
 # 19 ps after the register mean, and mending its port registers one at a time made it later still, to

@@ -35,6 +35,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 source flow/slew.tcl
+source flow/chains.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -88,19 +89,25 @@ if {$global_stage} {
   restore_transition $slew_margin $cap_margin $setup_margin
   puts "route: after setup repair, ss setup slack [worst_slack max ss] ps, ff hold slack [worst_slack min ff] ps"
   hold_port_buffers 0
+  collapse_buffer_chains route
   repair_timing -hold -hold_margin $hold_margin
   puts "route: after hold repair, ss setup slack [worst_slack max ss] ps, ff hold slack [worst_slack min ff] ps"
   # Where the settings repair slew after hold, setup is repaired again before the second hold repair:
   # on the derivative's layout of commit bbd5b08 that slew repair took setup from +21.0 to -118.9 ps,
   # with buffer chains on the tracker's clock gate enable, and a setup repair after it brought +12.5.
   if {[info exists ::env(SLEW_AFTER_HOLD)]} {
+    collapse_buffer_chains route
     repair_slew $slew_margin $cap_margin
     puts "route: after slew repair, ss setup slack [worst_slack max ss] ps, ff hold slack [worst_slack min ff] ps"
     hold_port_buffers 1
     repair_timing -setup -setup_margin $setup_margin
     hold_port_buffers 0
+    collapse_buffer_chains route
     repair_timing -hold -hold_margin $hold_margin
     puts "route: after setup and hold repair again, ss setup slack [worst_slack max ss] ps, ff hold slack [worst_slack min ff] ps"
+  }
+  if {[info exists ::env(COLLAPSE_CHAINS)]} {
+    puts "route: [llength [chained_buffers $::env(COLLAPSE_CHAINS)]] chained repair buffers left"
   }
   keep_port_buffers route
   detailed_placement
