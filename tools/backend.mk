@@ -107,7 +107,7 @@ $(FLOW_DIR)/repair.sum: $(CTS_DEF) FORCE
 	$(call content_sum,$(CTS_DB) $(FUNC_SDC) flow/repair.tcl flow/ports.tcl flow/slew.tcl,$(LAYOUT_SETTINGS))
 
 $(FLOW_DIR)/grt.sum: $(REPAIR_DEF) FORCE
-	$(call content_sum,$(REPAIR_DB) $(FUNC_SDC) flow/route.tcl flow/ports.tcl flow/slew.tcl,$(LAYOUT_SETTINGS))
+	$(call content_sum,$(REPAIR_DB) $(FUNC_SDC) flow/route.tcl flow/ports.tcl flow/slew.tcl flow/chains.tcl,$(LAYOUT_SETTINGS)$(if $(GRT_SETTINGS), $(GRT_SETTINGS)))
 
 $(FLOW_DIR)/route.sum: $(GRT_DEF) FORCE
 	$(call content_sum,$(GRT_DB) $(FUNC_SDC) flow/route.tcl,$(LAYOUT_SETTINGS))
@@ -150,7 +150,7 @@ $(REPAIR_DEF): $(FLOW_DIR)/repair.sum
 
 # Global route with repair on its wires
 $(GRT_DEF): $(FLOW_DIR)/grt.sum
-	$(call run_layout,flow/route.tcl,5_1_grt,route,ROUTE_STAGE=global)
+	$(call run_layout,flow/route.tcl,5_1_grt,route,ROUTE_STAGE=global $(GRT_SETTINGS))
 
 # Fill, detailed route and antenna check
 $(ROUTE_DEF): $(FLOW_DIR)/route.sum
