@@ -37,6 +37,11 @@ SKEW1_SPEF := $(FLOW_DIR)/7_skew1.spef
 SKEW_DEF := $(FLOW_DIR)/7_skew.def
 SKEW_SPEF := $(FLOW_DIR)/7_skew.spef
 SKEW_TIMING := $(FLOW_DIR)/skew_timing/timing.txt
+SKEW_DB := $(FLOW_DIR)/7_skew.odb
+ECO2_DB := $(FLOW_DIR)/7_eco2.odb
+ECO2_DEF := $(FLOW_DIR)/7_eco2.def
+ECO2_SPEF := $(FLOW_DIR)/7_eco2.spef
+ECO2_TIMING := $(FLOW_DIR)/eco2_timing/timing.txt
 
 # The tree builder trades skew for slack unless bounded. 40 ps keeps port registers inside the
 # specification's 30 ps of the mean, and 60 ps of aim holds the clock transition under 80 ps at SS.
@@ -97,6 +102,7 @@ b0: $(B0_GDS) $(B0_TIMING)
 eco: $(ECO_GDS) $(ECO_TIMING)
 power: $(POWER_GDS) $(POWER_TIMING)
 skew: $(SKEW_TIMING)
+eco2: $(ECO2_TIMING)
 final-image: $(FINAL_IMAGE)
 
 # Content checksums of each stage's inputs
@@ -285,13 +291,37 @@ $(SKEW_SPEF): $(FLOW_DIR)/skew_spef.sum
 $(SKEW_TIMING): $(FLOW_DIR)/skew_timing.sum
 	$(call time_layout,$(SKEW_DEF),$(SKEW_SPEF),$(FUNC_SDC),$(SHIFT_SDC),$(FLOW_DIR)/skew_timing,$@)
 
-# Power recovery of a derivative on its routed skew ECO layout: threshold flavours traded where slack allows
+# Second closing ECO of a derivative on its routed skew ECO layout: setup and hold repaired again on the
+# skew stages' extracted wires, with the clock tree held as they left it. laypnr runs it as the first
+# closing ECO, from the skew layout's database, extraction and timing lists.
+$(FLOW_DIR)/eco2.sum: $(SKEW_TIMING) FORCE
+	$(call content_sum,$(SKEW_DB) $(SKEW_SPEF) $(FUNC_SDC) $(wildcard $(FLOW_DIR)/skew_timing/*_ends.txt) \
+	  flow/eco.tcl flow/ports.tcl flow/slew.tcl flow/hold_trim.tcl,$(LAYOUT_SETTINGS) $(ECO_SETTINGS))
+
+$(FLOW_DIR)/eco2_spef.sum: $(ECO2_DEF) FORCE
+	$(call content_sum,$(ECO2_DEF) flow/extract.tcl,)
+
+$(FLOW_DIR)/eco2_timing.sum: $(ECO2_SPEF) FORCE
+	$(call content_sum,$(ECO2_DEF) $(ECO2_SPEF) $(FUNC_SDC) $(SHIFT_SDC) flow/timing.tcl,)
+
+$(ECO2_DEF): $(FLOW_DIR)/eco2.sum
+	$(call run_layout,flow/eco.tcl,7_eco2,eco2,ECO_LABEL=eco2 ECO_STEM=7_eco2 ECO_SDC=$(FUNC_SDC) \
+	  ECO_IN_DB=$(SKEW_DB) START_SPEF=$(SKEW_SPEF) START_TIMING=$(FLOW_DIR)/skew_timing ECO_HOLD_NAME=eco2_hold \
+	  $(ECO_SETTINGS))
+
+$(ECO2_SPEF): $(FLOW_DIR)/eco2_spef.sum
+	$(call run_extract,$(ECO2_DEF),$@,7_eco2_spef)
+
+$(ECO2_TIMING): $(FLOW_DIR)/eco2_timing.sum
+	$(call time_layout,$(ECO2_DEF),$(ECO2_SPEF),$(FUNC_SDC),$(SHIFT_SDC),$(FLOW_DIR)/eco2_timing,$@)
+
+# Power recovery of a derivative on its routed second closing ECO layout: threshold flavours traded where slack allows
 # OpenROAD runs this step, because the router's timer read the pins' transitions at the drivers as
 # zero and timed the output ports against another reference register than the final timing (-3.6 ps
 # against +4.8 ps on the same layout), so that its trades broke the transition limit at six pins that
 # the final timing reads. OpenROAD writes DEF and netlists, and laypnr makes the database from the DEF.
-$(FLOW_DIR)/power.sum: $(SKEW_TIMING) FORCE
-	$(call content_sum,$(SKEW_DEF) $(SKEW_SPEF) $(FUNC_SDC) flow/power_recover.tcl flow/db_from_def.tcl,$(POWER_SETTINGS) MAX_TRANSITION=$(MAX_TRANSITION))
+$(FLOW_DIR)/power.sum: $(ECO2_TIMING) FORCE
+	$(call content_sum,$(ECO2_DEF) $(ECO2_SPEF) $(FUNC_SDC) flow/power_recover.tcl flow/db_from_def.tcl,$(POWER_SETTINGS) MAX_TRANSITION=$(MAX_TRANSITION))
 
 $(FLOW_DIR)/power_spef.sum: $(POWER_DEF) FORCE
 	$(call content_sum,$(POWER_DEF) flow/extract.tcl,)
@@ -304,8 +334,8 @@ $(FLOW_DIR)/power_gds.sum: $(POWER_DEF) FORCE
 
 $(POWER_DEF): $(FLOW_DIR)/power.sum
 	@echo "8_power: OpenROAD, log in $(FLOW_DIR)/8_power.log"
-	@LEF_FILES="$(LEF_FILES)" FUNC_SDC=$(FUNC_SDC) MAX_TRANSITION=$(MAX_TRANSITION) POWER_IN_DEF=$(SKEW_DEF) \
-	  POWER_IN_SPEF=$(SKEW_SPEF) POWER_STEM=$(FLOW_DIR)/8_power $(POWER_SETTINGS) \
+	@LEF_FILES="$(LEF_FILES)" FUNC_SDC=$(FUNC_SDC) MAX_TRANSITION=$(MAX_TRANSITION) POWER_IN_DEF=$(ECO2_DEF) \
+	  POWER_IN_SPEF=$(ECO2_SPEF) POWER_STEM=$(FLOW_DIR)/8_power $(POWER_SETTINGS) \
 	  openroad -threads $(THREADS) -exit -no_splash flow/power_recover.tcl > $(FLOW_DIR)/8_power.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/8_power.log; exit 1; }
 	@grep "^power: " $(FLOW_DIR)/8_power.log
