@@ -91,7 +91,7 @@ LAYOUT_SETTINGS += ROUTE_LAYER_ADJUSTMENTS=$(ROUTE_LAYER_ADJUSTMENTS)
 ECO_SETTINGS := START_HOLD_UNCERTAINTY=10 ECO_HOLD_UNCERTAINTY=10 ECO_SLEW_MARGIN=5 SLEW_BUFFERS_ONLY=1 \
   ECO_SETUP_MARGIN=45 ECO_REMOVE_DEAD=1 ECO_REROUTE_ALL=1 ECO_TRIM_HOLD=12 ECO_SDC_AFTER_WIRES=1
 
-# Power recovery on the routed ECO layout
+# Power recovery on the routed layout of the second closing ECO
 # SLVT cells whose worst setup slack at SS is 20 ps or more, and whose output nets stay under 80% of
 # the transition limit, take their LVT twins, which share footprint and pins, so nothing is placed or
 # routed again. Trades on any path left under 5 ps, or that put a pin over the limit less 2% where it
@@ -109,3 +109,10 @@ POWER_SETTINGS := POWER_SETUP_GUARD=20 POWER_SETUP_FLOOR=5 POWER_SLEW_SHARE=0.8 
 # change takes an endpoint under 8 ps at FF (the script's default), and runs twice, the second time on
 # the first's extracted wires (runs/compact_closure.rst).
 SKEW_SETTINGS := SKEW_AIM=25 SKEW_TRIGGER=27 SKEW_REHANG_REACH=25
+
+# Second closing ECO on the routed skew layout
+# The skew stages' clock changes and hold cells took setup from -0.6 to -22.0 ps and hold to -8.9 ps
+# (SS) and -8.4 ps (FF) on commit bbd5b08's netlist (run repair-c16). A second closing ECO with the
+# same settings, from the skew layout's database, extraction and timing lists, repairs them with the
+# clock tree held, before the power recovery. Routing only the nets that it changes left 2,232 router
+# violations and then diverged to 30,130 (run repair-c18), so it routes every signal wire anew too.
