@@ -810,3 +810,63 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - \-
      - \-
      - repair_round.rst
+   * - repair-c16
+     - bbd5b08 (work clone, commits abfe379 and cfad7e7)
+     - chained repair buffers taken out on the global routes (6,892, 4 left); final timing; closing ECO (1,121 changed cells); both skew stages routed (0 violations); setup -22.0 and hold -8.9 (SS), -8.4 (FF) after them
+     - -0.6 (ECO), -22.0 (skew)
+     - \-
+     - +4.4 (ECO), -8.4 (skew)
+     - \-
+     - 0 router violations in each stage
+     - \-
+     - repair_round.rst
+   * - repair-c17
+     - bbd5b08 (work clone, commit d29939b)
+     - second closing ECO from the skew layout (router 501, 1,075, 1,098, 0; 5,042 changed cells), then the power recovery; port registers -27.1 to +30.1 ps (SS), -23.3 to +28.8 ps (FF)
+     - -18.2 (flow)
+     - \-
+     - +0.8 (flow)
+     - \-
+     - 0 router violations; 342 pins over 110 ps at SS (flow)
+     - \-
+     - repair_round.rst
+   * - repair-c18
+     - bbd5b08 (work clone)
+     - second closing ECO routing only its 8,477 changed nets: router diverged to 30,130 violations
+     - \-
+     - \-
+     - \-
+     - \-
+     - 30,130 router violations
+     - \-
+     - repair_round.rst
+   * - repair-c19
+     - bbd5b08 (work clone)
+     - third skew round with a 45 um reach: routed (0 violations), port registers to +33.6 ps (SS), +33.1 ps (FF)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 router violations
+     - \-
+     - repair_round.rst
+   * - repair-c20
+     - bbd5b08 (work clone)
+     - third closing ECO: setup repair stopped at +5.5 ps in its timer; stopped in its router for the sign-off command
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - repair_round.rst
+   * - hashes-9
+     - bbd5b08 (clean clone of commit cfad7e7, THREADS=4)
+     - A0 and B0 rebuilt with the chain step in the flow: 6_final.def and 7_b0.def equal to signoff-10's and signoff-b0-3's
+     - +50.8 (B0, flow)
+     - \-
+     - +2.6 (B0, flow)
+     - \-
+     - \-
+     - \-
+     - repair_round.rst

@@ -638,3 +638,124 @@ buffers) before the layout is routed, and bring the fine clock gates of bank 1
 and the tracker within 30 ps before routing. B0 does not read the new option;
 a clone with hashes-7's build and the changed ``flow/eco.tcl`` rebuilt its
 ``7_b0.def`` to the same file (run hashes-8).
+
+Buffer chains and a second closing ECO
+--------------------------------------
+
+The runs of 25 and 26 December (fourth session), in a work clone at six threads
+from the build of run repair-c15 (same synthesis, floorplan, placement, tree and
+repair stage), read the cells in the two spots where the routers had stalled.
+In the global-route stage's layout (``5_1_grt``, the same as ``6_final`` in
+cells), the box from x 26 to 38 um and y 147 to 160 um held 1,452 cells, 650 of
+them buffers; 172 buffered bank 1's word write data ports, whose nets run from
+the west pins through the row gap between banks 1 and 2 to skid registers in the
+word channel, and 150 the scan enable tree. Along one such net
+(``trv_b1_word_wdata[67]``) seven repair buffers stood within 7 um of each other
+at the macro field's west edge, each driving only the next. Over the whole
+layout, 4,169 of the 19,595 slew and setup repair buffers fed only another buffer
+or inverter within 10 um, 1,592 of them in that box and in the box from x 107 to
+122 um and y 129 to 158 um, at the crossing's other end. The repair stage's
+layout held 1,886 such buffers and the placement's 228, so the global-route
+stage's repairs strung most of them.
+
+**Chains taken out (repair-c16).** ``flow/chains.tcl`` takes out the repair
+buffers that feed only a buffer or inverter within a reach and no port, ahead
+of each hold repair of the global-route stage, where a layout's settings give the
+reach; the derivative gives 10 um (``GRT_SETTINGS``, commits abfe379 and cfad7e7).
+A first try took them out ahead of the first two hold repairs only, and the last
+round of slew, setup and hold repair strung 3,726 again; the flow takes them out
+ahead of the last hold repair too:
+
+.. code-block:: text
+
+   route: after setup repair, ss setup slack 14.2 ps, ff hold slack -61.9 ps
+   route: 3146 repair buffers that fed only a buffer within 10 um taken out
+   route: after hold repair, ss setup slack 1.7 ps, ff hold slack 5.0 ps
+   route: 21 repair buffers that fed only a buffer within 10 um taken out
+   route: after slew repair, ss setup slack -8.6 ps, ff hold slack -16.3 ps
+   route: 3725 repair buffers that fed only a buffer within 10 um taken out
+   route: after setup and hold repair again, ss setup slack 3.6 ps, ff hold slack 6.3 ps
+   route: 4 chained repair buffers left
+   route: ss after repair, setup slack -19.4 ps, hold slack 13.9 ps
+
+Detailed routing ended with 0 violations, the final timing read -59.5 ps of
+setup at SS (-63.5 ps in repair-c4) with 99,302 cells, and the closing ECO then
+went further than on any earlier layout:
+
+.. code-block:: text
+
+   eco: after hold cells taken out, ss setup slack -11.6 ps, hold slack 2.5 ps
+   eco: after setup repair, ss setup slack 20.4 ps, hold slack 2.5 ps
+   eco: 0 router violations
+   eco: 1121 changed cells, 1.13% of 99302, budget 99302
+   timing: func ss setup slack -0.6 ps, hold slack 7.6 ps
+   timing: func ff setup slack 203.1 ps, hold slack 4.4 ps
+
+Its router closed in its first call (267, 29 and 0 over three calls before).
+Both skew stages then routed in their first call (250 and 95 nets, 0
+violations), from -32.3 to +61.7 ps at SS and -29.1 to +52.6 ps at FF about the
+mean (first stage; -34.3 to +76.8 ps before) and -29.4 to +57.8 ps at SS (second
+stage), with 54 and 14 clock cells changed and 104 and 32 hold delay cells. They
+left setup at -22.0 ps and hold at -8.9 ps (SS) and -8.4 ps (FF), and the port
+registers, read on the second stage's extraction in a session of SS and FF with
+the stages' measure, from -26.3 to +36.1 ps (SS) and -25.0 to +31.6 ps (FF); the
+67 beyond 30 ps were all ``word_rdata`` registers of bank 1 behind synthesis clock
+gates of seven registers each, under two leaf buffers of bank 1's gated subtree.
+
+**A second closing ECO (repair-c17).** The closing ECO's script, run again from the
+second skew stage's database, extraction and timing lists with the same settings,
+holds the clock tree as the skew stages left it. It is now a stage of the
+derivative's flow (``7_eco2``, commit d29939b), and the power recovery starts from
+its layout:
+
+.. code-block:: text
+
+   eco2: routed layout at the ECO's figures, ss setup slack -19.2 ps, hold slack -8.8 ps
+   eco2: 396 hold cells on paths under the setup aim, 268 taken out, 128 kept
+   eco2: after setup repair, ss setup slack 23.2 ps, hold slack -8.8 ps
+   eco2: 501 router violations
+   eco2: 1075 router violations after call 2
+   eco2: 1098 router violations after call 3
+   eco2: 0 router violations after call 4
+   eco2: 5042 changed cells, 5.05% of 99749, budget 99749
+   timing: func ss setup slack -18.2 ps, hold slack 0.2 ps
+   timing: func ff setup slack 218.4 ps, hold slack 0.8 ps
+
+Its router closed after four calls, taking up the wires of the nets in violations
+before each. The port registers then lay from -27.1 to +30.1 ps (SS) and -23.3 to
++28.8 ps (FF) by the same reading, one register beyond 30 ps. Setup lost 41 ps
+between the ECO's timer and its routed layout (21 ps in the first ECO), on seven
+endpoints under 0: the port path from ``trv_b2_word_wdata[39]`` to bank 2's
+``word_head_data[39]`` at -18.2 ps, and stack macro data inputs of banks 0 and 3
+at -5.9 to -0.04 ps. That port path carries a hold cell and four HB1xp67 delay
+cells whose names are a slew repair's: the hold repairs turn repair buffers into
+delay cells (the global-route stage's layout held 1,531 ``rebuffer``, 578
+``load_slew`` and 688 ``input`` cells of the HB kinds), and the ECO's hold trim
+takes out only cells that a hold repair added, so it does not see them. That is
+the lead for the derivative's setup now. The ECO was first run by hand without
+``SLEW_BUFFERS_ONLY``; the flow's stage, with it, gave the same counts and
+figures.
+
+The power recovery on that layout traded 23,091 cells (300 back up to SLVT for
+transitions), SLVT 3.5% of 100,876 cells, and kept setup at -18.2 ps; its final
+timing read hold +0.9 ps (SS) and +0.8 ps (FF), and 342 pins over 110 ps at SS
+(worst 261.8 ps), against 115 in release 1.1's layout. The port registers on its
+extraction read as after the second ECO.
+
+Trials not taken into the flow:
+
+* repair-c18: the second ECO routing only its 8,477 changed nets: 2,232 router
+  violations after the first call, then 7,765, 22,135, 27,024, 28,883 and 30,130.
+* repair-c19: a third skew round with a 45 um reach on the second stage's layout:
+  20 clock cells changed, 0 router violations, port registers from -26.3 to
+  +33.6 ps (SS) and -25.0 to +33.1 ps (FF).
+* repair-c20: a third closing ECO on the second's layout: its setup repair
+  stopped at +5.5 ps in its timer from -15.6 ps, and it was stopped in its
+  router, to keep the machine for the sign-off command.
+* the second ECO with the router called again from its wires instead of taking
+  up nets was stopped before its router had ended, once the flow's loop closed.
+
+A clone of commit cfad7e7 (``make THREADS=4 b0``, build linked to an empty
+folder) rebuilt A0 and B0 to the same ``6_final.def`` (SHA-256 ``f9da23c2…``)
+and ``7_b0.def`` (``aca81d84…``) as signoff-10 and signoff-b0-3 (run hashes-9):
+A0 and B0 do not set the reach.
