@@ -7,9 +7,8 @@ set lib_dir $platform/lib/NLDM
 set flow_dir $::env(FLOW_DIR)
 
 # Load the routed design at both corners
-# ECO_IN_DB names another routed database to start from. No revision's flow sets it; runs repair-c9
-# and repair-c11 to repair-c13 started the derivative's ECO from a port register skew stage's layout
-# with it (runs/repair_round.rst).
+# ECO_IN_DB names another routed database to start from: the derivative's second closing ECO starts
+# from its port register skew stage's layout.
 set in_db $flow_dir/6_final.odb
 if {[info exists ::env(ECO_IN_DB)]} { set in_db $::env(ECO_IN_DB) }
 read_db $in_db
