@@ -98,6 +98,14 @@ puts "$label: $cells standard cells, budget $budget changed cells"
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} { set_dont_touch [get_nets [$net getName]] }
 }
+# ECO_KEEP_REGISTERS keeps the registers at their size through slew and setup repair, since their
+# clock pins load the tree. No revision's flow sets it; run repair-c23 tried it (runs/repair_round.rst).
+set keep_registers [info exists ::env(ECO_KEEP_REGISTERS)]
+if {$keep_registers} {
+  set registers [all_registers -edge_triggered]
+  set_dont_touch $registers
+  puts "$label: [llength $registers] registers kept at their size"
+}
 
 # Repair data transitions at their drivers
 # The slew limit binds at SS, so both corners are loaded here. The margin stays small, because every
@@ -164,6 +172,14 @@ close $channel
 puts "$label: [llength $buffered_nets] delay cell outputs over the slew limit given a $slew_buffer"
 repair_slew $slew_margin 3
 foreach inst $delay_cells { $inst setDoNotTouch 0 }
+# ECO_COLLAPSE_CHAINS takes out the repair buffers that the slew repair strings, with that reach (um),
+# as the global-route stage does (flow/chains.tcl). No revision's flow sets it; runs repair-c22 and
+# repair-c23 tried it.
+if {[info exists ::env(ECO_COLLAPSE_CHAINS)]} {
+  source flow/chains.tcl
+  set ::env(COLLAPSE_CHAINS) $::env(ECO_COLLAPSE_CHAINS)
+  collapse_buffer_chains $label
+}
 
 # Trim again on the paths that slew repair took under the setup aim, where the settings ask for it
 # On the derivative's layout of commit 1c4da6e the ECO's slew repair put buffers on a port path that
@@ -191,6 +207,7 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
     puts "$label: after setup repair, $corner setup slack [worst_slack max $corner] ps, hold slack [worst_slack min $corner] ps"
   }
 }
+if {$keep_registers} { unset_dont_touch $registers }
 
 # Read the hold and setup slack of the routed layout
 # This session's timer reads port delays against another reference register than sign-off when two

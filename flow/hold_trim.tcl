@@ -9,8 +9,14 @@
 # session, as sign-off times them, or from this session's timer once it reads the constraints after
 # the wires (trim_ends_from_file, trim_ends_from_timer).
 proc hold_cell {inst} {
-  if {![regexp {^hold[0-9]+$} [$inst getName]]} { return 0 }
   set master [[$inst getMaster] getName]
+  # A repair buffer that a hold repair made into a delay cell holds delay for hold too. Where
+  # ECO_TRIM_MADE_DELAY is set, such cells are trimmed as well; no revision's flow sets it, and runs
+  # repair-c21 to repair-c23 tried it (runs/repair_round.rst).
+  if {[info exists ::env(ECO_TRIM_MADE_DELAY)] && [regexp {^(load_slew|rebuffer)[0-9]+$} [$inst getName]]} {
+    return [string match HB* $master]
+  }
+  if {![regexp {^hold[0-9]+$} [$inst getName]]} { return 0 }
   expr {[string match HB* $master] || [string match BUF* $master]}
 }
 proc pin_hold_slack {pins} {
