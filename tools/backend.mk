@@ -227,7 +227,7 @@ b0-exposure:
 # Closing ECO of a derivative on its own routed layout, its parasitics, timing and GDS
 $(FLOW_DIR)/eco.sum: $(FINAL_TIMING) FORCE
 	$(call content_sum,$(FINAL_DB) $(FINAL_SPEF) $(FUNC_SDC) $(wildcard $(FLOW_DIR)/final_reports/*_ends.txt) \
-	  flow/eco.tcl flow/ports.tcl flow/slew.tcl flow/hold_trim.tcl,$(LAYOUT_SETTINGS) $(ECO_SETTINGS))
+	  flow/eco.tcl flow/ports.tcl flow/slew.tcl flow/hold_trim.tcl flow/chains.tcl,$(LAYOUT_SETTINGS) $(ECO_SETTINGS))
 
 $(FLOW_DIR)/eco_spef.sum: $(ECO_DEF) FORCE
 	$(call content_sum,$(ECO_DEF) flow/extract.tcl,)
@@ -296,7 +296,7 @@ $(SKEW_TIMING): $(FLOW_DIR)/skew_timing.sum
 # closing ECO, from the skew layout's database, extraction and timing lists.
 $(FLOW_DIR)/eco2.sum: $(SKEW_TIMING) FORCE
 	$(call content_sum,$(SKEW_DB) $(SKEW_SPEF) $(FUNC_SDC) $(wildcard $(FLOW_DIR)/skew_timing/*_ends.txt) \
-	  flow/eco.tcl flow/ports.tcl flow/slew.tcl flow/hold_trim.tcl,$(LAYOUT_SETTINGS) $(ECO_SETTINGS))
+	  flow/eco.tcl flow/ports.tcl flow/slew.tcl flow/hold_trim.tcl flow/chains.tcl,$(LAYOUT_SETTINGS) $(ECO_SETTINGS))
 
 $(FLOW_DIR)/eco2_spef.sum: $(ECO2_DEF) FORCE
 	$(call content_sum,$(ECO2_DEF) flow/extract.tcl,)
