@@ -870,3 +870,53 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - \-
      - \-
      - repair_round.rst
+   * - repair-c21
+     - bbd5b08 (work clone, uncommitted option)
+     - second closing ECO with the hold trim taking delay cells made from repair buffers: 287 trimmed, router 44 then 0, 1,275 changed cells; port registers -26.3 to +28.6 ps (SS), -23.4 to +27.7 ps (FF)
+     - -27.3 (flow)
+     - \-
+     - +1.9 (flow)
+     - \-
+     - 0 router violations
+     - \-
+     - repair_round.rst
+   * - repair-c22
+     - bbd5b08 (work clone, uncommitted options)
+     - and chained buffers taken out after the ECO's slew repair (1,142): router 0 in one call, 4,752 changed cells, 48 registers resized; port registers to +33.9 ps (SS); hold -0.7 ps at SS
+     - -1.7 (flow)
+     - \-
+     - +2.2 (flow)
+     - \-
+     - 0 router violations; 316 pins over 110 ps at SS (flow)
+     - \-
+     - repair_round.rst
+   * - repair-c23
+     - bbd5b08 (work clone, options of commit 68b3971)
+     - as repair-c22 with the registers held at their size: router 0 in one call, 4,910 changed cells; port registers to +34.5 ps (SS)
+     - -12.6 (flow)
+     - \-
+     - +1.6 (flow)
+     - \-
+     - 0 router violations; 331 pins over 110 ps at SS (flow)
+     - \-
+     - repair_round.rst
+   * - signoff-b0-5
+     - bbd5b08 (clean clone of commit 95dbc40)
+     - make signoff SIGNOFF_REVISIONS=b0 with --release, THREADS=6, SIGNOFF_JOBS=4: layouts rebuilt to signoff-10's and signoff-b0-3's files, own checks pass; command stopped by the memory limit after 51 minutes, 25 checks passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - drc passed before the stop
+     - \-
+     - repair_round.rst
+   * - hashes-10
+     - bbd5b08 (clone of commit 0af5979, hashes-9's build)
+     - B0's ECO rebuilt after a comment change in its script: 7_b0.def equal to signoff-b0-3's
+     - +50.8 (flow)
+     - \-
+     - +2.6 (flow)
+     - \-
+     - \-
+     - \-
+     - repair_round.rst

@@ -759,3 +759,57 @@ A clone of commit cfad7e7 (``make THREADS=4 b0``, build linked to an empty
 folder) rebuilt A0 and B0 to the same ``6_final.def`` (SHA-256 ``f9da23c2…``)
 and ``7_b0.def`` (``aca81d84…``) as signoff-10 and signoff-b0-3 (run hashes-9):
 A0 and B0 do not set the reach.
+
+**Trials on the second closing ECO.** In another work clone, from the same
+skew layout (run repair-c16's ``7_skew``) and with the flow's ECO settings, each
+with options that no revision sets:
+
+* repair-c21: the hold trim also takes HB delay cells whose names are a slew or
+  setup repair's (``load_slew``, ``rebuffer``), which the hold repairs made from
+  repair buffers. It took 287 of 417 cells off paths under the aim (268 of 396
+  before), which took the timer from -19.2 to +6.3 ps before setup repair
+  (-18.5 before) and +17.6 ps after it; the router closed in two calls (44, 0)
+  with 1,275 changed cells. The layout timed -27.3 ps at SS on four stack macro
+  data inputs of banks 3 and 0, hold +0.5 ps (SS) and +1.9 ps (FF), and the port
+  registers lay within -26.3 to +28.6 ps (SS) and -23.4 to +27.7 ps (FF). Its
+  worst path runs from ``u_restore.writeback_context[1]`` to bank 3's stack
+  macro through four slew buffers in a row that the ECO's own slew repair put
+  in.
+* repair-c22: as repair-c21, and the chained repair buffers taken out after the
+  ECO's slew repair as well (1,142): setup repair reached +23.7 ps in the timer,
+  the router closed in its first call with 4,752 changed cells, and the layout
+  timed -1.7 ps at SS (one endpoint, bank 3's stack macro ``wd_in[11]``), hold
+  -0.7 ps (SS) and +2.2 ps (FF), 316 pins over 110 ps, and the port registers
+  -28.3 to +33.9 ps (SS) and -23.8 to +25.9 ps (FF). Its setup repair resized
+  48 registers (repair-c21's none), whose clock pins load the tree that the ECO
+  holds; that they moved the port registers is likely but was not traced.
+* repair-c23: as repair-c22, with the registers held at their size through the
+  ECO's slew and setup repair (the first try stopped at RSZ-3017, since hold
+  repair may not buffer ahead of a held register's pin; the hold is now let go
+  after setup repair). Router 0 in one call, 4,910 changed cells; the layout
+  timed -12.6 ps at SS (one endpoint, bank 0's stack macro ``wd_in[185]``), hold
+  +0.4 ps (SS) and +1.6 ps (FF), 331 pins over 110 ps, and the port registers
+  -28.4 to +34.5 ps (SS) and -23.3 to +26.8 ps (FF). So the registers' sizes do
+  not explain repair-c22's skew; each rerouting of every signal wire moves the
+  port registers by some ps (likely through the coupling of the clock nets to
+  their new neighbours, not traced), and the same ECO moves setup on the long
+  macro data paths by tens of ps.
+
+The options of repair-c21 to repair-c23 are in the scripts (commit 68b3971:
+``ECO_TRIM_MADE_DELAY``, ``ECO_COLLAPSE_CHAINS``, ``ECO_KEEP_REGISTERS``), set
+by no revision.
+
+**B0's release run (signoff-b0-5).** A clean clone of commit 95dbc40, ``build/``
+linked to an empty folder, ran ``make signoff THREADS=6 SIGNOFF_JOBS=4
+SIGNOFF_REVISIONS=b0 SIGNOFF_B0_ARGS=--release`` from 22:05 UTC. It rebuilt A0's
+``6_final.def`` (``f9da23c2…``) and B0's ``7_b0.def`` (``aca81d84…``), the own
+checks passed, and the command ran from 22:15 UTC. Beside it ran the
+derivative's layout trials and, from 00:42, the derivative's sign-off command;
+at 01:06 the machine's memory limit stopped B0's command (its python3 process at
+15.2 GB), after 25 checks had passed (drc and mutants among them) and before
+the timing audits and the record ended. So B0 has no release run of the repair
+round; two sign-off commands at once do not fit this machine's 47 GB beside a
+layout run.
+
+A clone of commit 0af5979, whose ECO script differs from cfad7e7's in a comment,
+rebuilt B0's ECO to the same ``7_b0.def`` (run hashes-10).
