@@ -900,6 +900,26 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - 0 router violations; 331 pins over 110 ps at SS (flow)
      - \-
      - repair_round.rst
+   * - repair-c24
+     - bbd5b08 (work clone, uncommitted option)
+     - second closing ECO routing only its 1,478 changed nets, the router called again from its wires: stalled at 1,158 violations
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,158 router violations
+     - \-
+     - repair_round.rst
+   * - hashes-11
+     - bbd5b08 (clone of commit 9a9da4e, hashes-9's build)
+     - B0's ECO rebuilt with the unset ECO options in the scripts: 7_b0.def equal to signoff-b0-3's
+     - +50.8 (flow)
+     - \-
+     - +2.6 (flow)
+     - \-
+     - \-
+     - \-
+     - repair_round.rst
    * - signoff-b0-5
      - bbd5b08 (clean clone of commit 95dbc40)
      - make signoff SIGNOFF_REVISIONS=b0 with --release, THREADS=6, SIGNOFF_JOBS=4: layouts rebuilt to signoff-10's and signoff-b0-3's files, own checks pass; command stopped by the memory limit after 51 minutes, 25 checks passed

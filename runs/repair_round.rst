@@ -795,6 +795,12 @@ with options that no revision sets:
   their new neighbours, not traced), and the same ECO moves setup on the long
   macro data paths by tens of ps.
 
+* repair-c24: as repair-c21, routing only the 1,478 nets that the ECO changed
+  and calling the router again from its wires (an uncommitted option): 1,319
+  violations after the first call and 1,158 after each of the next five, most
+  at x 100 to 120 um and x 30 um about y 150 um, the same crossing between banks
+  1 and 2.
+
 The options of repair-c21 to repair-c23 are in the scripts (commit 68b3971:
 ``ECO_TRIM_MADE_DELAY``, ``ECO_COLLAPSE_CHAINS``, ``ECO_KEEP_REGISTERS``), set
 by no revision.
@@ -812,4 +818,6 @@ round; two sign-off commands at once do not fit this machine's 47 GB beside a
 layout run.
 
 A clone of commit 0af5979, whose ECO script differs from cfad7e7's in a comment,
-rebuilt B0's ECO to the same ``7_b0.def`` (run hashes-10).
+rebuilt B0's ECO to the same ``7_b0.def`` (run hashes-10), and so did the same
+clone at commit 9a9da4e, with the three unset options in the scripts (run
+hashes-11).
