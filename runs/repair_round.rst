@@ -801,6 +801,14 @@ with options that no revision sets:
   at x 100 to 120 um and x 30 um about y 150 um, the same crossing between banks
   1 and 2.
 
+Read on repair-c16's ``7_skew`` with the same probe as above, the two spots
+still hold mostly buffers after the chains went: x 26 to 38 um, y 140 to 160 um
+held 1,502 cells, 1,278 of them buffers, inverters and delay cells, 136 on the scan
+enable's nets and 124 on the word write data ports of banks 1 and 2; x 100 to
+115 um, y 140 to 160 um held 1,701 cells, 1,509 of them buffers, inverters and delay cells,
+189 on the scan enable's nets and 76 on those ports. The scan enable, which
+sign-off holds constant, is the largest single net tree in both.
+
 The options of repair-c21 to repair-c23 are in the scripts (commit 68b3971:
 ``ECO_TRIM_MADE_DELAY``, ``ECO_COLLAPSE_CHAINS``, ``ECO_KEEP_REGISTERS``), set
 by no revision.
