@@ -940,3 +940,13 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - \-
      - \-
      - repair_round.rst
+   * - signoff-compact-7
+     - bbd5b08 (work clone at commit e1ec823, repair-c17's build)
+     - make signoff SIGNOFF_REVISIONS=compact with --record, SIGNOFF_JOBS=4, 2 h 35 min: SIGNOFF FAIL, 24 passed; failed slack (-18.2 ps) and clocks (clock transition 77.0 ps at TT, 4 pins); open electrical (342 pins) and goals (15,335 um2, 81.949 mW)
+     - -18.2
+     - \-
+     - +0.8
+     - \-
+     - 0 (routing, DRC and LVS pass)
+     - 15,335
+     - repair_round.rst

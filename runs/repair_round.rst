@@ -829,3 +829,39 @@ A clone of commit 0af5979, whose ECO script differs from cfad7e7's in a comment,
 rebuilt B0's ECO to the same ``7_b0.def`` (run hashes-10), and so did the same
 clone at commit 9a9da4e, with the three unset options in the scripts (run
 hashes-11).
+
+**The derivative's sign-off command on repair-c17's layout (signoff-compact-7).**
+``make signoff THREADS=6 SIGNOFF_JOBS=4 SIGNOFF_REVISIONS=compact
+SIGNOFF_COMPACT_ARGS=--record`` ran in the work clone at commit e1ec823, whose
+build held the stages of runs repair-c16 and repair-c17 with their content
+checksums (not a clean clone), from 00:42 to 03:17 UTC:
+
+.. code-block:: text
+
+   FAIL  slack        38 of 39 items passed, 792 s
+         fail setup/func/SS: -0.018163 ns (at least 0), trv_b2_word_wdata[39] to
+         g_bank[2].u_bank.word_head_data[39]$_DFFE_PP_/D; 5 of 42979 endpoints miss
+   OPEN  electrical   7 of 13 items passed, 791 s
+         fail slew/func/SS: 342 pins over; worst load_slew179256/A 0.2618 ns (at most 0.11)
+   FAIL  clocks       14 of 16 items passed, 8774 s
+         fail slew/func/TT: 77.026 ps (at most 60), g_bank[1].u_bank.snap_spill[5]$_DFFE_PP_/CLK; 4 of 18479 pins over
+   OPEN  goals        5 of 7 items passed, 0 s
+         fail cell_area_um2: 15335 (at most 14199)
+         fail power_mw: 81.949 (at most 81.48)
+   SIGNOFF FAIL chebec_rsu_compact (not signed off): 24 passed; failed: slack, clocks;
+   open: electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed: LVS, DRC, routing, equivalence, IR drop, crossings,
+macros, the bench, coverage, gate simulation, mutants, and the port registers
+against their mean clock arrival (the clocks check's other items). Its setup
+miss is the flow's (-18.2 ps, the same worst path), and its transition and goal
+misses are the listed ones, with the cell area down from 15,649.1 to 15,335 um2
+and the workload power up from 81.906 to 81.949 mW. The clock transition miss
+is new: four register clock pins in bank 1's gated subtree at 77.0 ps at TT
+against 60 ps, where the skew stages hung fine clock gates on clock nets up to
+25 um away and sized leaf buffers, and no stage checks clock transitions after
+that. ``--record`` wrote the figures into the clone's ``runs/signoff.csv``; they
+are not committed, since the layout is not closed and the file keeps release
+1.1's figures for the derivative. The own checks stopped at utilization
+(check-targets), as in signoff-compact-5, and the cell, clock tree and idle
+power checks did not run.
