@@ -70,8 +70,8 @@ include model/model.mk
 include scripts/checks.mk
 include tests/formal/formal.mk
 
-# Compact derivative through its closing ECO, its port register skew ECO, its power recovery and their
-# final timing, in its own flow folder
+# Compact derivative through its closing ECOs, its port register skew ECO, its clock reach stage, its
+# power recovery and their final timing, in its own flow folder
 .PHONY: compact
 compact:
 	$(MAKE) --no-print-directory VARIANT=compact eco skew power

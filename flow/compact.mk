@@ -91,13 +91,26 @@ LAYOUT_SETTINGS += ROUTE_LAYER_ADJUSTMENTS=$(ROUTE_LAYER_ADJUSTMENTS)
 ECO_SETTINGS := START_HOLD_UNCERTAINTY=10 ECO_HOLD_UNCERTAINTY=10 ECO_SLEW_MARGIN=5 SLEW_BUFFERS_ONLY=1 \
   ECO_SETUP_MARGIN=45 ECO_REMOVE_DEAD=1 ECO_REROUTE_ALL=1 ECO_TRIM_HOLD=12 ECO_SDC_AFTER_WIRES=1
 
-# Power recovery on the routed layout of the second closing ECO
+# Clock sinks beyond reach on the routed layout of the second closing ECO
+# The tree leaves the snapshot spill registers of banks 0 and 1 on one clock net each, driven from
+# west of the macro row, with two or three of them east of it, 86 to 99 um away. Their clock
+# transition read 77.0 ps at TT against sign-off's 60 ps (signoff-compact-7), where every register
+# clock pin up to 67 um from its driver read 33 ps or less. Register clock pins beyond 75 um get a
+# buffer beside them, which took the worst to 14.3 ps (run repair-c25).
+REACH_SETTINGS := CLOCK_SINK_REACH=75
+
+# Power recovery on the routed layout of the clock reach stage
 # SLVT cells whose worst setup slack at SS is 20 ps or more, and whose output nets stay under 80% of
 # the transition limit, take their LVT twins, which share footprint and pins, so nothing is placed or
 # routed again. Trades on any path left under 5 ps, or that put a pin over the limit less 2% where it
 # was not over before, are undone. On compact-final-2 this traded about 20,000 cells and kept setup,
 # hold and the pins over the limit as they were (runs/compact_closure.rst).
-POWER_SETTINGS := POWER_SETUP_GUARD=20 POWER_SETUP_FLOOR=5 POWER_SLEW_SHARE=0.8 POWER_SLEW_MARGIN=2
+# The same stage then trades every LVT cell on a path under 3 ps up to SLVT, registers too, unless its
+# hold slack at SS is under 40 ps. On repair-c17's layout with the clock reach stage this traded 16
+# cells and took setup from -18.2 to +5.0 ps at SS, with hold at +0.9 ps (SS) and +0.8 ps (FF) as
+# before (run repair-c25).
+POWER_SETTINGS := POWER_SETUP_GUARD=20 POWER_SETUP_FLOOR=5 POWER_SLEW_SHARE=0.8 POWER_SLEW_MARGIN=2 \
+  POWER_RAISE_AIM=3 POWER_RAISE_HOLD_GUARD=40
 
 # Port register skew on the routed ECO layout, ahead of the power recovery, which leaves the clock
 # tree as it is

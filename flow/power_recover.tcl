@@ -279,6 +279,61 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "power: slew round $round, $count cells traded up to SLVT, [dict size $after] pins over $limit ps"
   if {$count == 0} break
 }
+# Trade the cells on paths under the setup aim up to SLVT, where the settings give an aim
+# The closing ECOs route every wire anew and end a few ps either side of zero. A faster twin shares
+# footprint and pins, so it mends such a miss with nothing placed or routed again. Launching registers
+# trade too, since some failing paths hold no other LVT cell. A cell whose hold slack at SS is under
+# the guard keeps its flavour, since the twin is faster at FF too. Shift-mode hold is left to the final
+# timing, because this session holds the functional constraints only.
+proc setup_twin {master} {
+  set name [$master getName]
+  if {[regexp {^ICG} $name]} { return "NULL" }
+  if {![regsub {_L$} $name {_SL} other]} { return "NULL" }
+  [ord::get_db] findMaster $other
+}
+if {[info exists ::env(POWER_RAISE_AIM)]} {
+  set raise_aim $::env(POWER_RAISE_AIM)
+  set hold_guard $::env(POWER_RAISE_HOLD_GUARD)
+  for {set round 1} {$round <= 5} {incr round} {
+    set count 0
+    set kept 0
+    # Collect the cells first, since a timing query updates the timer and frees the paths
+    set names [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max $raise_aim -group_path_count 1000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        if {[catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] || $inst eq "NULL"} continue
+        dict set names [$inst getName] $pin
+      }
+    }
+    dict for {name pin} $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+      set faster [setup_twin [$inst getMaster]]
+      if {$faster eq "NULL"} continue
+      set clock 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+      }
+      if {$clock} continue
+      set hold [number [get_property $pin slack_min]]
+      if {$hold ne "none" && $hold < $hold_guard} {
+        incr kept
+        continue
+      }
+      if {[dict exists $traded $name]} {
+        dict unset traded $name
+      } else {
+        dict set raised $name [[$inst getMaster] getName]
+      }
+      trade $inst $faster
+      incr count
+    }
+    puts "power: setup round $round, $count cells traded up to SLVT, $kept kept for hold, setup slack [setup_wns] ps at SS"
+    if {$count == 0} break
+  }
+}
 set end_wns [setup_wns]
 set report [open $::env(POWER_STEM)_raised.rpt w]
 dict for {name old} $raised { puts $report "$name $old" }
