@@ -42,6 +42,9 @@ ECO2_DB := $(FLOW_DIR)/7_eco2.odb
 ECO2_DEF := $(FLOW_DIR)/7_eco2.def
 ECO2_SPEF := $(FLOW_DIR)/7_eco2.spef
 ECO2_TIMING := $(FLOW_DIR)/eco2_timing/timing.txt
+REACH_DB := $(FLOW_DIR)/7_reach.odb
+REACH_DEF := $(FLOW_DIR)/7_reach.def
+REACH_SPEF := $(FLOW_DIR)/7_reach.spef
 
 # The tree builder trades skew for slack unless bounded. 40 ps keeps port registers inside the
 # specification's 30 ps of the mean, and 60 ps of aim holds the clock transition under 80 ps at SS.
@@ -89,7 +92,7 @@ define time_layout
 	cat $(6)
 endef
 
-.PHONY: cts repair grt route final gds final-image final-timing b0 b0-exposure eco power skew
+.PHONY: cts repair grt route final gds final-image final-timing b0 b0-exposure eco power skew eco2 reach
 
 cts: $(CTS_DEF)
 repair: $(REPAIR_DEF)
@@ -103,6 +106,7 @@ eco: $(ECO_GDS) $(ECO_TIMING)
 power: $(POWER_GDS) $(POWER_TIMING)
 skew: $(SKEW_TIMING)
 eco2: $(ECO2_TIMING)
+reach: $(REACH_SPEF)
 final-image: $(FINAL_IMAGE)
 
 # Content checksums of each stage's inputs
@@ -315,13 +319,29 @@ $(ECO2_SPEF): $(FLOW_DIR)/eco2_spef.sum
 $(ECO2_TIMING): $(FLOW_DIR)/eco2_timing.sum
 	$(call time_layout,$(ECO2_DEF),$(ECO2_SPEF),$(FUNC_SDC),$(SHIFT_SDC),$(FLOW_DIR)/eco2_timing,$@)
 
-# Power recovery of a derivative on its routed second closing ECO layout: threshold flavours traded where slack allows
+# Clock sinks beyond reach on a derivative's routed second closing ECO layout: register clock pins far
+# from their clock net's driver get a buffer beside them (flow/clock_reach.tcl). laypnr places the
+# buffers and routes the changed nets on its own database; OpenROAD extracts the result.
+$(FLOW_DIR)/reach.sum: $(ECO2_TIMING) FORCE
+	$(call content_sum,$(ECO2_DB) $(FUNC_SDC) flow/clock_reach.tcl,$(REACH_SETTINGS) $(LAYOUT_SETTINGS))
+
+$(FLOW_DIR)/reach_spef.sum: $(REACH_DEF) FORCE
+	$(call content_sum,$(REACH_DEF) flow/extract.tcl,)
+
+$(REACH_DEF): $(FLOW_DIR)/reach.sum
+	$(call run_layout,flow/clock_reach.tcl,7_reach,reach,REACH_LABEL=reach REACH_IN_DB=$(ECO2_DB) \
+	  REACH_STEM=$(FLOW_DIR)/7_reach $(REACH_SETTINGS))
+
+$(REACH_SPEF): $(FLOW_DIR)/reach_spef.sum
+	$(call run_extract,$(REACH_DEF),$@,7_reach_spef)
+
+# Power recovery of a derivative on its routed clock reach layout: threshold flavours traded where slack allows
 # OpenROAD runs this step, because the router's timer read the pins' transitions at the drivers as
 # zero and timed the output ports against another reference register than the final timing (-3.6 ps
 # against +4.8 ps on the same layout), so that its trades broke the transition limit at six pins that
 # the final timing reads. OpenROAD writes DEF and netlists, and laypnr makes the database from the DEF.
-$(FLOW_DIR)/power.sum: $(ECO2_TIMING) FORCE
-	$(call content_sum,$(ECO2_DEF) $(ECO2_SPEF) $(FUNC_SDC) flow/power_recover.tcl flow/db_from_def.tcl,$(POWER_SETTINGS) MAX_TRANSITION=$(MAX_TRANSITION))
+$(FLOW_DIR)/power.sum: $(REACH_SPEF) FORCE
+	$(call content_sum,$(REACH_DEF) $(REACH_SPEF) $(FUNC_SDC) flow/power_recover.tcl flow/db_from_def.tcl,$(POWER_SETTINGS) MAX_TRANSITION=$(MAX_TRANSITION))
 
 $(FLOW_DIR)/power_spef.sum: $(POWER_DEF) FORCE
 	$(call content_sum,$(POWER_DEF) flow/extract.tcl,)
@@ -334,8 +354,8 @@ $(FLOW_DIR)/power_gds.sum: $(POWER_DEF) FORCE
 
 $(POWER_DEF): $(FLOW_DIR)/power.sum
 	@echo "8_power: OpenROAD, log in $(FLOW_DIR)/8_power.log"
-	@LEF_FILES="$(LEF_FILES)" FUNC_SDC=$(FUNC_SDC) MAX_TRANSITION=$(MAX_TRANSITION) POWER_IN_DEF=$(ECO2_DEF) \
-	  POWER_IN_SPEF=$(ECO2_SPEF) POWER_STEM=$(FLOW_DIR)/8_power $(POWER_SETTINGS) \
+	@LEF_FILES="$(LEF_FILES)" FUNC_SDC=$(FUNC_SDC) MAX_TRANSITION=$(MAX_TRANSITION) POWER_IN_DEF=$(REACH_DEF) \
+	  POWER_IN_SPEF=$(REACH_SPEF) POWER_STEM=$(FLOW_DIR)/8_power $(POWER_SETTINGS) \
 	  openroad -threads $(THREADS) -exit -no_splash flow/power_recover.tcl > $(FLOW_DIR)/8_power.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/8_power.log; exit 1; }
 	@grep "^power: " $(FLOW_DIR)/8_power.log
