@@ -950,3 +950,13 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - 0 (routing, DRC and LVS pass)
      - 15,335
      - repair_round.rst
+   * - repair-c25
+     - bbd5b08 (work clone at commit f033907, repair-c17's build up to the second closing ECO)
+     - clock reach stage (3 buffers for 5 register clock pins, 0 router violations) and power recovery with setup trades up to SLVT (16 cells): worst register clock transition 50.8 ps at TT (own reading), 342 pins over 110 ps at SS
+     - +5.0 (flow)
+     - \-
+     - +0.8 (flow)
+     - \-
+     - 0 router violations
+     - \-
+     - repair_round.rst
