@@ -960,3 +960,13 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - 0 router violations
      - \-
      - repair_round.rst
+   * - signoff-b0-6
+     - bbd5b08 (clean clone of commit e47b985)
+     - make signoff SIGNOFF_REVISIONS=b0 with --release, THREADS=6, SIGNOFF_JOBS=4: layouts rebuilt to signoff-10's and signoff-b0-3's files, own checks pass; SIGNOFF PASS, 30 passed, record 26 of 26
+     - +50.8
+     - \-
+     - +2.6
+     - \-
+     - 0 (routing, DRC and LVS pass)
+     - 14,277
+     - repair_round.rst
