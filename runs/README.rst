@@ -970,3 +970,13 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - 0 (routing, DRC and LVS pass)
      - 14,277
      - repair_round.rst
+   * - signoff-compact-8
+     - bbd5b08 (work clone at commit f033907, repair-c25's build)
+     - signoff run on the derivative with --record, -j 4, 2 h 33 min: SIGNOFF OPEN, 26 passed; open electrical (342 pins) and goals (15,335 um2, 81.951 mW); own checks: utilization (62.00%) and cells (hold buffer count) fail, the rest pass
+     - +5.0
+     - \-
+     - +0.8
+     - \-
+     - 0 (routing, DRC and LVS pass)
+     - 15,335
+     - repair_round.rst

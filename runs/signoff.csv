@@ -53,17 +53,19 @@ chebec_rsu_compact,bench_load_end_ns,3682
 chebec_rsu_compact,bench_load_start_ns,1666
 chebec_rsu_compact,bench_restore_cycles_per_ray,5.25
 chebec_rsu_compact,bench_restore_outstanding,3
+chebec_rsu_compact,bench_restore_rate_cycles_per_ray,5.396
+chebec_rsu_compact,bench_restore_rate_outstanding,2
 chebec_rsu_compact,bench_save_first_line_cycles,5
-chebec_rsu_compact,cell_area_um2,15649.1
+chebec_rsu_compact,cell_area_um2,15335.4
 chebec_rsu_compact,core_area_um2,55180.2
 chebec_rsu_compact,die_area_um2,57269.7
-chebec_rsu_compact,excepted_endpoints,420
+chebec_rsu_compact,excepted_endpoints,432
 chebec_rsu_compact,exceptions,14
-chebec_rsu_compact,hold_slack_ns,0.001829
+chebec_rsu_compact,hold_slack_ns,0.000759
 chebec_rsu_compact,max_delays_ns,15.943
 chebec_rsu_compact,period_ns,0.943
-chebec_rsu_compact,power_mw,81.9057
-chebec_rsu_compact,setup_slack_ns,0.004391
-chebec_rsu_compact,synth_cells,58703
-chebec_rsu_compact,timed_endpoints,89763
-chebec_rsu_compact,wire_length_um,1.55828e+06
+chebec_rsu_compact,power_mw,81.9505
+chebec_rsu_compact,setup_slack_ns,0.005026
+chebec_rsu_compact,synth_cells,58841
+chebec_rsu_compact,timed_endpoints,89789
+chebec_rsu_compact,wire_length_um,1.55713e+06
