@@ -1020,6 +1020,17 @@ its own timer, since rerouting the changed nets gave back about 27 ps, and hold
 from the flow's final timing, which is OpenROAD's extraction and timer and equals
 sign-off's.
 
+Two rounds of a port register skew ECO follow, which size clock tree cells or
+hang late subtrees on a nearer net of their clock gate until the port registers
+lie within 25 ps of the mean clock arrival, and a second closing ECO then repairs
+setup and hold again with the tree held. The clock tree leaves some registers far
+from their clock driver (two banks' snapshot spill registers lie across the macro
+row from it, up to 99 um away), so a clock reach stage gives every register clock
+pin more than 75 um from its driver a buffer beside it. The power recovery last
+trades SLVT cells with 20 ps of setup slack to spare for their LVT twins, and
+trades the cells on paths under 3 ps up to SLVT. A twin shares footprint and pins,
+so neither trade places or routes anything.
+
 Verification
 ------------
 

@@ -980,3 +980,13 @@ signoff-compact-3 at commit f374460 preceded the port register skew stages.
      - 0 (routing, DRC and LVS pass)
      - 15,335
      - repair_round.rst
+   * - hashes-12
+     - bbd5b08 (clean clone of commit 0f89540)
+     - make compact THREADS=6: every stage's DEF equal to repair-c25's, 8_power.def c2ceb3a4…; the GDS differs only in its header dates
+     - +5.0 (flow)
+     - \-
+     - +0.8 (flow)
+     - \-
+     - 0 router violations
+     - \-
+     - repair_round.rst
